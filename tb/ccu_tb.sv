@@ -13,6 +13,8 @@ module ccu_tb;
   localparam int RESET_ACTS = 4;
   localparam int STALL_LIMIT = 6;
   localparam int SWEEP_CYCLES = 125;
+  localparam int EARLY_FIRST = -4;
+  localparam int EARLY_READS = 6;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;
@@ -212,6 +214,7 @@ module ccu_tb;
   int      stall_run [PORTS];
   int      stall_run_max = 0;
   bit      must_hit [int];
+  bit      must_miss [int];
   bit      slot_phase_check = 0;
   longint  last_response [PORTS];
 
@@ -274,6 +277,7 @@ module ccu_tb;
     foreach (lost[i])
       reads.delete(lost[i]);
     must_hit.delete();
+    must_miss.delete();
     foreach (keep[id])
       issue_queue[reads[id].port].push_back(id);
   endfunction
@@ -342,6 +346,7 @@ module ccu_tb;
   longint        directed_last_beat = -1;
   int            line_requests [line_t];
   int            line_open [line_t];
+  bit            held_lines [line_t];
 
   function automatic void fabric_reset();
     pending.delete();
@@ -592,7 +597,7 @@ module ccu_tb;
           break;
         if (pending[i].bogus) begin
           pick = i;
-        end else if (pending[i].ready <= now) begin
+        end else if (pending[i].ready <= now && !held_lines.exists(pending[i].line)) begin
           if (directed_armed && pending[i].line == directed_line) begin
             if (directed_start >= 0 && directed_start <= now) begin
               pick = i;
@@ -694,6 +699,12 @@ module ccu_tb;
           fail($sformatf("port %0d read %0d of a resident line (slot %0d offset %0d) got status %0d",
                          p, flight.id, r.slot, r.offset, rsp_status[p]));
         must_hit.delete(flight.id);
+      end
+      if (must_miss.exists(flight.id)) begin
+        if (rsp_status[p] != 2'd1)
+          fail($sformatf("port %0d read %0d of an invalid line (slot %0d offset %0d) got status %0d",
+                         p, flight.id, r.slot, r.offset, rsp_status[p]));
+        must_miss.delete(flight.id);
       end
       verdict = model.check_response(int'(r.slot), r.offset, flight.handshake, rsp_status[p], rsp_data[p]);
       if (verdict != "")
@@ -1037,6 +1048,26 @@ module ccu_tb;
     end
   endtask
 
+  function automatic bit any_open(int ids[$]);
+    foreach (ids[i])
+      if (reads.exists(ids[i]))
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_ids(int ids[$], int limit);
+    int waited;
+    waited = 0;
+    while (any_open(ids)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("reads still open after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_quiet(int limit);
     wait_reads(limit);
     wait_updates(limit);
@@ -1062,13 +1093,6 @@ module ccu_tb;
   // sustained workload
   logic [31:0] discards_first = '0;
   logic [31:0] discards_last = '0;
-
-  function automatic bit any_open(int ids[$]);
-    foreach (ids[i])
-      if (reads.exists(ids[i]))
-        return 1;
-    return 0;
-  endfunction
 
   function automatic bit queues_empty();
     for (int p = 0; p < PORTS; p++)
@@ -1409,7 +1433,7 @@ module ccu_tb;
     latency_min = 1;
     latency_max = 1;
     read_timeout = 4000;
-    max_cycles = 30000;
+    max_cycles = 60000;
     bind_slot(1, base, 16384);
 
     // last beat around the update, buffer rewritten in place
@@ -1562,6 +1586,113 @@ module ccu_tb;
       if (c == 1 && discards_min - discards_min_mark != mshrs)
         fail($sformatf("%0d fills due for discard, expected %0d", discards_min - discards_min_mark, mshrs));
     end
+    range_corners();
+    mshr_entries(mshrs);
+  endtask
+
+  // each MSHR in turn against the carry-save range test, with the fills held past one update
+  task automatic range_corners();
+    line_t base;
+    line_t far;
+    line_t lines [$];
+    int    accepted;
+
+    base = 34'h0_5400;
+    far = 34'h2_0000_5400;
+    bind_slot(6, base - 64, 16384);
+    bind_slot(7, far, 1024);
+    lines = '{far, base - 1, base, base + 41, base + 1, base + 40, base + 39, base + 42,
+              base - 64, far + 40, far + 41, base + 20, base + 2, base - 2, base + 43, base + 400,
+              base + 38, base + 3, far + 1, base + 44, base + 37, base - 3, base + 4, base + 45};
+    wait_quiet(3000);
+    mark_discards();
+    hold_fills = 1;
+    foreach (lines[i]) begin
+      if (lines[i][33])
+        void'(read(i % 4, i / 4, 7, line_offset(int'(lines[i] - far), i % 16)));
+      else
+        void'(read(i % 4, i / 4, 6, line_offset(int'(lines[i] - base + 64), i % 16)));
+      wait_request(lines[i], requests_of(lines[i]) + 1);
+    end
+
+    // 641 dwords end one dword into line base + 40
+    accepted = updates_accepted;
+    update(5, base, 641);
+    while (updates_accepted == accepted)
+      tick(1);
+    tick(4);
+    hold_fills = 0;
+    wait_quiet(3000);
+    check_discards("MSHRs against the ends of one range");
+  endtask
+
+  // each MSHR in turn, with the ones below it held by lines whose fills wait
+  task automatic mshr_entries(int mshrs);
+    line_t  base;
+    line_t  line;
+    int     index;
+    int     count;
+    int     held [$];
+    int     ids [$];
+    longint start;
+    longint saved_timeout;
+
+    base = 34'h0_7000;
+    bind_slot(2, base, 16384);
+    saved_timeout = read_timeout;
+    read_timeout = 40000;
+    for (int k = 0; k < mshrs; k++) begin
+      wait_ids(ids, 3000);
+      tick(20);
+
+      // misses that reach the MSHR before its line can be in the bank merge into it
+      latency_min = 1;
+      latency_max = 1;
+      index = 16 * k + (k + 1) % 4;
+      line = base + line_t'(index);
+      count = requests_of(line);
+      ids.delete();
+      directed_line = line;
+      directed_start = -1;
+      directed_armed = 1;
+      ids.push_back(read(3, k % 8, 2, line_offset(index, 0)));
+      wait_request(line, count + 1);
+      start = cycle + 8;
+      directed_start = start;
+      while (cycle < start + EARLY_FIRST)
+        tick(1);
+      for (int d = 0; d < EARLY_READS; d++) begin
+        ids.push_back(read(d % 3, d / 3 + 8, 2, line_offset(index, d + 1)));
+        tick(1);
+      end
+      wait_ids(ids, 3000);
+      if (requests_of(line) != count + 1)
+        fail($sformatf("MSHR %0d: line %h requested %0d times for misses ahead of its fill", k, line,
+                       requests_of(line) - count));
+
+      // new warps merge while the fill returns at once
+      latency_min = 0;
+      latency_max = 0;
+      index += 8;
+      ids.delete();
+      ids.push_back(read(3, k % 8, 2, line_offset(index, 0)));
+      tick(k % 8);
+      for (int t = 0; t < 48; t++) begin
+        ids.push_back(read(t % 3, t / 3, 2, line_offset(index, t % 16)));
+        tick(1);
+      end
+      wait_ids(ids, 3000);
+      tick(20);
+
+      // the next MSHR up is held
+      line = base + line_t'(800 + 4 * k);
+      held_lines[line] = 1;
+      held.push_back(read(3, 8 + k % 8, 2, line_offset(800 + 4 * k, 0)));
+      wait_request(line, requests_of(line) + 1);
+    end
+    held_lines.delete();
+    wait_ids(held, 3000);
+    read_timeout = saved_timeout;
   endtask
 
   // rst_n alone in mid-traffic
@@ -2018,7 +2149,13 @@ module ccu_tb;
     latency_min = 2;
     latency_max = 6;
     read_timeout = 4000;
-    max_cycles = 20000;
+    max_cycles = 40000;
+
+    // bank 0 first, while the cache is empty
+    bank_sets();
+    wait_quiet(3000);
+    latency_min = 2;
+    latency_max = 6;
     bind_slot(6, base, 16384);
 
     // hits to the four ways of bank 1 set 9 while other lines of the set are filled
@@ -2085,6 +2222,79 @@ module ccu_tb;
       if (t % 150 == 20)
         update(10, 34'h3_0000 + line_t'(t), 512);
       tick(1);
+    end
+  endtask
+
+  // bank 0 line of a layer and set, from a slot bound at a line in bank 0 set 0
+  function automatic int bank0_offset(int layer, int set, int dword);
+    return line_offset(128 * layer + 4 * set, dword);
+  endfunction
+
+  // every way of every set of bank 0, with tags of all ones and then of all zeros
+  task automatic bank_sets();
+    line_t ones;
+    int    low;
+    int    id;
+
+    ones = {27'h7FF_FFFC, 7'b0};
+    latency_check = 0;
+    latency_min = 6;
+    latency_max = 6;
+    bind_slot(11, ones, 16 * 512);
+    bind_slot(12, 34'h0, 16 * 512);
+
+    // one layer of 32 lines at a time, so that no set takes two fills at once
+    for (int layer = 0; layer < 4; layer++) begin
+      for (int set = 0; set < 32; set++)
+        void'(read(set % 4, set / 4 + 8 * (layer % 2), 11, bank0_offset(layer, set, set % 16)));
+      wait_quiet(3000);
+    end
+    for (int layer = 0; layer < 4; layer++)
+      for (int set = 0; set < 32; set++) begin
+        id = read(set % 4, 4 * layer + set / 8, 11, bank0_offset(layer, set, (set + 7) % 16));
+        must_hit[id] = 1;
+      end
+    wait_quiet(3000);
+
+    // updates over two layers at a time, twice at each epoch bit
+    for (int round = 0; round < 4; round++) begin
+      low = 2 * (round % 2);
+      update(13, ones + line_t'(128 * low), 16 * 256);
+      wait_updates(2000);
+      for (int layer = 0; layer < 4; layer++)
+        if (layer != low && layer != low + 1)
+          for (int set = 0; set < 32; set++) begin
+            id = read(set % 4, 4 * layer + set / 8, 11, bank0_offset(layer, set, (set + round) % 16));
+            must_hit[id] = 1;
+          end
+      wait_quiet(3000);
+
+      // the upper layer is refilled first, into its own ways, and the lower one must still miss
+      for (int layer = low + 1; layer >= low; layer--) begin
+        for (int set = 0; set < 32; set++) begin
+          id = read(set % 4, 4 * layer + set / 8, 11, bank0_offset(layer, set, (set + 3 * round) % 16));
+          must_miss[id] = 1;
+        end
+        wait_quiet(3000);
+      end
+    end
+
+    // four lines of tags 0 to 3 into a full set replace its four ways in turn
+    for (int set = 0; set < 4; set++) begin
+      for (int layer = 0; layer < 4; layer++) begin
+        void'(read(layer, 12 + set, 12, bank0_offset(layer, set, layer)));
+        wait_quiet(2000);
+      end
+      hold_fills = 1;
+      for (int layer = 0; layer < 4; layer++) begin
+        id = read(layer, 8 + set, 12, bank0_offset(layer, set, 8 + layer));
+        must_hit[id] = 1;
+        id = read(layer, 4 + set, 11, bank0_offset(layer, set, 8 + layer));
+        must_miss[id] = 1;
+      end
+      tick(60);
+      hold_fills = 0;
+      wait_quiet(2000);
     end
   endtask
 
