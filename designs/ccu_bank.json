@@ -72,7 +72,8 @@
       "+test=reset_apb",
       "+test=registers",
       "+test=range",
-      "+test=review"
+      "+test=review",
+      "+test=ways"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0"

@@ -1,9 +1,10 @@
 BACKEND_LEVELS := ccu_bank ccu_miss
 
 # openroad stages after placement, each from the database of the one before
+# each stage reads the level's settings and its own file of the level, if any
 define backend_stage
-build/$(1)/$(2).sha: build/$(1)/$(4).odb $(FLOW_LIB) flow/lib/run_$(3).tcl $(wildcard flow/$(1)/*.tcl) $(SDC_$(1)) flow-stamp
-	$$(call stamp,$$@,build/$(1)/$(4).odb $(FLOW_LIB) flow/lib/run_$(3).tcl $(wildcard flow/$(1)/*.tcl) $(SDC_$(1)) $(wildcard constraints/$(1).sdc),$(THREADS))
+build/$(1)/$(2).sha: build/$(1)/$(4).odb $(FLOW_LIB) flow/lib/run_$(3).tcl flow/$(1)/setup.tcl $(5) $(SDC_$(1)) flow-stamp
+	$$(call stamp,$$@,build/$(1)/$(4).odb $(FLOW_LIB) flow/lib/run_$(3).tcl flow/$(1)/setup.tcl $(5) $(SDC_$(1)) $(wildcard constraints/$(1).sdc),$(THREADS))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).sha
 	LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) SDC=$(SDC_$(1)) \
@@ -29,16 +30,19 @@ build/$(1)/views_final/$(1)_%.lib: build/$(1)/final.odb
 	  openroad -no_init -exit flow/lib/run_final.tcl > build/$(1)/views_final_$$*.log 2>&1 \
 	  || { tail -20 build/$(1)/views_final_$$*.log; exit 1; }
 
-build/$(1)/views_final/$(1).lef: build/$(1)/views_final/$(1)_slow.lib
+build/$(1)/views_final/$(1).lef build/$(1)/views_final/$(1)_slow.latency: build/$(1)/views_final/$(1)_slow.lib
+
+build/$(1)/views_final/$(1)_fast.latency: build/$(1)/views_final/$(1)_fast.lib
 
 .PHONY: views_final-$(1)
 views_final-$(1): build/$(1)/views_final/$(1).lef build/$(1)/views_final/$(1)_slow.lib \
   build/$(1)/views_final/$(1)_fast.lib
 endef
 
-$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),cts,cts,place)))
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),cts,cts,place,flow/$(level)/clock.tcl)))
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),global_route,route,cts)))
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),route,detail,global_route)))
-$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),final,final,route)))
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),eco,eco,route,flow/$(level)/eco.tcl)))
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),final,final,eco)))
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_outputs,$(level))))
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_views,$(level))))

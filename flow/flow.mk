@@ -117,6 +117,7 @@ global_route-ccu: build/ccu/global_route.odb
 
 # the top's clock tree and later stages, on the routed partitions' views
 FINAL_VIEWS := $(foreach level,ccu_bank ccu_miss,build/$(level)/views_final/$(level).lef \
+  build/$(level)/views_final/$(level)_slow.latency build/$(level)/views_final/$(level)_fast.latency \
   build/$(level)/views_final/$(level)_slow.lib build/$(level)/views_final/$(level)_fast.lib)
 
 build/ccu/cts.sha: build/ccu/place.odb $(FINAL_VIEWS) $(FLOW_LIB) flow/ccu/cts.tcl flow/ccu/clock.tcl flow/ccu/setup.tcl $(SDC_ccu) flow-stamp
@@ -156,7 +157,7 @@ build/ccu/final.sha: build/ccu/route.odb flow/lib/run_final.tcl flow-stamp
 	$(call stamp,$@,build/ccu/route.odb flow/lib/run_final.tcl build/ccu_bank/final.gds build/ccu_miss/final.gds,$(THREADS))
 
 build/ccu/final.odb: build/ccu/final.sha
-	VIEWS=views_final LEVEL=ccu BUILD_DIR=build/ccu THREADS=$(THREADS) SDC=$(SDC_ccu) \
+	FINAL_FROM=route VIEWS=views_final LEVEL=ccu BUILD_DIR=build/ccu THREADS=$(THREADS) SDC=$(SDC_ccu) \
 	  openroad -no_init -exit flow/lib/run_final.tcl > build/ccu/final.log 2>&1 \
 	  || { tail -20 build/ccu/final.log; exit 1; }
 	@head -2 build/ccu/reports/final.txt

@@ -244,36 +244,27 @@ proc clock_tree_missing {} {
   return ""
 }
 
-# the view's clock latency inside a partition, {min max} in ps
+# the clock latency of a partition's flops, {min max} in ps, which the
+# routed partition's views stage writes beside its timing view
 proc view_latency {partition} {
-  set views [expr {[info exists ::env(VIEWS_ROOT)] ? "$::env(VIEWS_ROOT)/$partition" : "build/$partition/views"}]
-  set file $views/${partition}_$::corner.lib
+  set views [expr {[info exists ::env(VIEWS_ROOT)] ? "$::env(VIEWS_ROOT)/$partition" : "build/$partition/views_final"}]
+  set file $views/${partition}_$::corner.latency
   if {![file exists $file]} {
     error "$file does not exist"
   }
   set stream [open $file]
-  set text [read $stream]
+  set line [gets $stream]
   close $stream
-  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
-    error "$file is not in ps"
+  if {![regexp {^flops \d+ min (\S+) mean \S+ max (\S+)$} $line -> early late]} {
+    error "$file: unreadable line '$line'"
   }
-  set found {}
-  foreach {match side value} [regexp -all -inline \
-      {timing_type\s*:\s*(min|max)_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-+0-9.eE]+)"} $text] {
-    dict set found $side $value
-  }
-  if {![dict exists $found min] || ![dict exists $found max]} {
-    error "$file has no clock tree latency on clk"
-  }
-  return [list [dict get $found min] [dict get $found max]]
+  return [list $early $late]
 }
 
 # Arrivals count from the clk port, with the constraints' driver for its
 # slew, and without the derates, which would count the same tree twice in the
 # skew. At the top a partition's flops are its clock pin's arrival plus the
-# range of latency that its view gives. That range also holds the
-# partition's sram clock pins, which run ahead of its flops, so the top's
-# skew errs high by their lead.
+# range of their latency inside the partition.
 proc arrival {pin} {
   set time [get_property $pin arrival_max_rise]
   if {![string is double -strict $time]} {
@@ -295,7 +286,7 @@ proc check_clock {} {
   set origin [arrival [sta::find_pin clk]]
 
   set arrivals {}
-  foreach pin [sta::all_registers -clock_pins] {
+  foreach pin [sta::all_registers -clock_pins -clock [get_clocks clk]] {
     set cell [get_property [$pin instance] ref_name]
     if {![string match ICG* $cell] && ![[[ord::get_db] findMaster $cell] isBlock]} {
       lappend arrivals [list [expr {[arrival $pin] - $origin}] [get_full_name $pin]]

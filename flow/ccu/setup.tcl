@@ -14,6 +14,19 @@ proc read_partition_views {partition} {
   }
 }
 
+# flop latency inside a partition, {min mean max} in ps at a corner
+proc partition_latency {partition corner} {
+  set kind [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "views"}]
+  set views [expr {[info exists ::env(VIEWS_ROOT)] ? "$::env(VIEWS_ROOT)/$partition" : "build/$partition/$kind"}]
+  set stream [open $views/${partition}_$corner.latency]
+  set line [gets $stream]
+  close $stream
+  if {![regexp {^flops \d+ min (\S+) mean (\S+) max (\S+)$} $line -> early mean late]} {
+    error "$views/${partition}_$corner.latency: unreadable line '$line'"
+  }
+  return [list $early $mean $late]
+}
+
 # floorplan
 # The partitions stand in one row between the two strips, in data-flow order
 # along x. Both strip heights are derived in the plan from the wires that

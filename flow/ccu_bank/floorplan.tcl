@@ -9,7 +9,7 @@ set ram_height [microns [$ram_master getHeight]]
 
 # core size
 # utilization = standard-cell area / (core area - macro area with halos)
-set column_area [expr {($ram_width + $macro_halo) * (2 * $ram_height + $macro_halo)}]
+set column_area [expr {($ram_width + $macro_halo) * (2 * $ram_height + 2.16 + $macro_halo)}]
 set tag_area [expr {(2 * $tag_width + 2 * $macro_halo) * (2 * $tag_height + $macro_halo)}]
 set macro_area [expr {2 * $column_area + $tag_area}]
 set cell_area [standard_cell_area]
@@ -37,9 +37,11 @@ source $platform/openRoad/make_tracks.tcl
 
 # data srams
 # fakeram pins are all on the west side in R0, so the west column is mirrored
-# to face the centre
+# to face the centre. The lowest read pin of an sram lies 0.048 um above its
+# edge, too close for a via beside an sram abutting below, so the srams of a
+# column stand 2.16 um apart (a whole number of rows and M4 tracks).
 set top_row [expr {$margin + $core_height - $ram_height}]
-set bottom_row [expr {$top_row - $ram_height}]
+set bottom_row [expr {$top_row - $ram_height - 2.16}]
 set east_x [expr {$margin + $core_width - $ram_width}]
 foreach inst $rams location [list \
     [list $margin $top_row] [list $margin $bottom_row] [list $east_x $top_row] [list $east_x $bottom_row]] \

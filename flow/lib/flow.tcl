@@ -127,20 +127,27 @@ proc build_power_grid {halo} {
   connect_supplies
   set_voltage_domain -name CORE -power VDD -ground VSS
 
-  # rails and straps as in the platform grid, pins on M6 for the level above
+  # rails and straps, pins on M6 for the level above
+  # The straps stand at half the platform's pitch, because a partition may
+  # drop only 0.5% of the supply from its M6 pins.
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # sram rails are horizontal on M4, joined by the M5 straps above them
+  # srams
+  # Their rails are horizontal on M4. A narrow sram met only one core strap,
+  # and all of its current went through that strap's vias, so each sram gets
+  # M5 straps of its own at a pitch of about one micron.
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::macro_masters \
     -halo [list $halo $halo $halo $halo]
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
   add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
 
   pdngen
 }

@@ -15,6 +15,29 @@ if {[info exists ::env(CORNER)]} {
   if {$corners eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/views_final/$design.lef
   }
+
+  # clock latency at the flops
+  # The view's clock tree path also counts the srams, which are clocked ahead
+  # of the flops, so the top's trunk and target check read the flops' range
+  # here. Derates are left out, as in the skew itself.
+  unset_timing_derate
+  set origin [get_property [sta::find_pin clk] arrival_max_rise]
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if {![string match ICG* $cell] && ![[[ord::get_db] findMaster $cell] isBlock]} {
+      lappend arrivals [expr {[get_property $pin arrival_max_rise] - $origin}]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set sum 0.0
+  foreach time $arrivals {
+    set sum [expr {$sum + $time}]
+  }
+  set stream [open $build_dir/views_final/${design}_$corners.latency w]
+  puts $stream [format "flops %d min %.2f mean %.2f max %.2f" [llength $arrivals] \
+    [lindex $arrivals 0] [expr {$sum / [llength $arrivals]}] [lindex $arrivals end]]
+  close $stream
   exit
 }
 
@@ -23,7 +46,8 @@ if {[info exists partitions]} {
     read_partition_views $partition
   }
 }
-load_stage route
+# the routed database, after the ECO stage where a level has run one
+load_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}]
 set_propagated_clock [all_clocks]
 
 connect_supplies

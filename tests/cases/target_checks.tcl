@@ -38,12 +38,15 @@ proc keep_out {insts} {
   }
 }
 
-# The placed views carry the latency of a partition without a tree. The
-# top's own registers, which have no tree either, are taken out, so the
-# partitions' pins and views alone set the insertion.
+# The partitions' flops are given 500 to 700 ps of latency inside them. The
+# top's own registers, which have no tree on the placed database, are taken
+# out, so the partitions' pins and latencies alone set the insertion.
 if {$level eq "ccu"} {
   proc clock_tree_missing {} {
     return ""
+  }
+  proc view_latency {partition} {
+    return {500.0 700.0}
   }
   expect_fail view_latency clock/insertion {
     foreach inst [$block getInsts] {
