@@ -348,8 +348,42 @@ standard-cell area of the level, macros excluded.
      - 482,837
      - 
 
+   * - mutants-5
+     - 2026-12-22
+     - ``1a0282e``
+     - ``ccu_bank``, ``ccu_miss``
+     - partition mutant draws: bank 29/30 and 19/20, miss 27/30 and 17/20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - route-2
+     - 2026-12-22
+     - ``1a0282e``
+     - ``ccu_bank``
+     - final after the ECO stage
+     - -3.9
+     - -8.6
+     - -14.9
+     - 0
+     - 0
+     - 3,017.9
+   * - route-2
+     - 2026-12-22
+     - ``1a0282e``
+     - ``ccu_miss``
+     - final after the ECO stage
+     - -24.8
+     - -24.8
+     - +2.8
+     - 0
+     - 0
+     - 4,660.9
+
 Records: function-1, mutants-1 (with mutants-2), place-2, place-3, place-4
-(with place-5), flat-1 (with flat-2), route-1, signoff-1, eco-1. place-6 repeats place-5 on the RTL of
+(with place-5), flat-1 (with flat-2), route-1, signoff-1, eco-1, route-2. place-6 repeats place-5 on the RTL of
 flat-2. The logs of synth-1 and place-1 were not kept, so their figures can't be read again.
 synth-1 set ``MSHR_ENTRIES`` to 24 (19,433 cells against 24,924 at 32).
 place-1 placed the top on stand-in abstracts of the partitions, before their

@@ -24,17 +24,19 @@ bus below it.
 
 The design is not signed off. All three levels are synthesized, floorplanned,
 scan-inserted and placed. Both partitions are routed to GDS and have been
-through a whole `signoff` run (runs route-1 and signoff-1): `ccu_miss` meets
-timing at every corner and routes clean, and LVS, DRC, equivalence and
-crossings pass on both. The top has its clock tree and a global route without
-overflow, but its tree misses the insertion and skew targets and its detailed
-route did not converge, so it has no GDS yet. Every miss stands in
-`signoff/pending` with its figure.
+through a whole `signoff` run (runs route-1 and signoff-1), and were built
+again on a denser supply grid with an ECO stage after routing (route-2): the
+bank now passes IR drop, routing and electrical checks, and both route
+without markers, but each keeps 15 to 25 ps of setup or hold. The top has a
+clock trunk to the partitions' pins by script, but the tree of its own
+registers still spreads over 172 ps, and it has no detailed route or GDS yet.
+Every miss stands in `signoff/pending` with its figure.
 
 Figures below come from commit `bc1acc0` unless the row says otherwise; runs
 route-1 and signoff-1 ran the back-end scripts of commit `868b8c2` on its
-placed databases. Each
-names the run that made it, as listed in `runs/`.
+placed databases, and run route-2 and mutants-5 the RTL, bench and scripts of
+the commit that adds the route-2 record. Each names the run that made it, as
+listed in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -42,6 +44,7 @@ names the run that made it, as listed in `runs/`.
 | Hit latency, no bank conflict | at most 11 cycles | 11 | function-4 |
 | Testbench | every run passes | 10 of 10 | function-4 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | mutants-4 |
+| Mutants caught in the partitions' own draws | 26 of 30, 14 of 20 | 29/30, 19/20 bank; 27/30, 17/20 miss | mutants-5 |
 | Line and branch coverage | 90% each (from RTL freeze) | 100%, 100% | mutants-4 |
 | Placed setup WNS at SS, `ccu_bank` | no worse than -50 ps | +10.6 ps | place-6 |
 | Placed setup WNS at SS, `ccu_miss` | no worse than -50 ps | +33.7 ps | place-6 |
@@ -58,11 +61,11 @@ names the run that made it, as listed in `runs/`.
 | Control outputs after reset (four-state) | never unknown | 18 of 18 known | scan-1 |
 | SLVT share of cells | at most 25% | 11.0% bank, 14.5% miss, 10.6% top (placement) | place-6 |
 | Clock insertion delay in a partition, skew | at most 350 ps, 100 ps | 276 ps, 30 ps bank; 271 ps, 36 ps miss | route-1 |
-| Clock insertion delay at the top, skew | at most 595 ps, 100 ps | 792 ps, 436 ps (missed) | route-1 |
-| Routed setup and hold, `ccu_bank` (extracted) | no negative slack | -4.4 ps setup, -11.8 ps hold at FF | signoff-1 |
-| Routed setup and hold, `ccu_miss` (extracted) | no negative slack | met at every corner and mode | signoff-1 |
-| Detailed-route violations | 0 | 2 bank, 0 miss, top not routed | route-1 |
-| Static IR drop inside a partition | 0.5% a rail | 2.26% bank, 1.21% miss (missed) | signoff-1 |
+| Clock insertion delay at the top, skew | at most 595 ps, 100 ps | 792 ps, 436 ps (missed); trunk trial: pins within 11 ps of target, registers' skew 172 ps | route-1, route-2 |
+| Routed setup and hold, `ccu_bank` (extracted) | no negative slack | -15.2 ps setup, -14.9 ps hold at FF (missed) | route-2 |
+| Routed setup and hold, `ccu_miss` (extracted) | no negative slack | -24.8 ps setup, hold met (flow's report, missed) | route-2 |
+| Detailed-route violations | 0 | 0 bank, 0 miss, top not routed | route-2 |
+| Static IR drop inside a partition | 0.5% a rail | within the limit on the bank; 1.21% miss before the grid change | route-2, signoff-1 |
 | Sign-off at every level | SIGNOFF PASS | FAIL on both partitions, top not run | signoff-1 |
 
 The die of place-6 is 389.232 x 187.11 um; with the partitions' origins on
@@ -95,7 +98,7 @@ only its SIGNOFF PASS counts as signed off.
 | `make synth` | synthesis of every level into `build/LEVEL/synth.v` |
 | `make place` | floorplan and placement of both partitions, their views, and the top |
 | `make global_route-ccu` | global route of the placed top |
-| `make final-ccu_bank final-ccu_miss` | clock tree, routing, GDS and views of the partitions |
+| `make final-ccu_bank final-ccu_miss` | clock tree, routing, ECO stage, GDS and views of the partitions |
 | `make signoff` | every level to GDS, `signoff` on each and the project's own checks |
 | `make sim TEST=workload` | one testbench run outside `signoff` |
 | `make scan-shift xcheck-ccu NETLIST_STAGE=place` | scan shift through every chain and the four-state reset check, on the placed netlists |
@@ -108,15 +111,21 @@ placement results depend on them.
 
 ## Open items
 
-- The top's clock tree: the stock builder clocks the top's registers up to
-  792 ps and the partitions' pins at 356 ps. A trunk from the clk pin to the
-  five partition pins and taps in the strips, built by script, is next.
+- The top's clock tree: the trunk to the partitions' pins balances them to
+  the registers' mean, but the stock tree of the top's registers spreads over
+  172 ps against 100 ps. Separate trees for the north and south strips,
+  balanced by the same trunk, are next.
 - The top's detailed route, GDS and whole sign-off run.
-- `ccu_bank`: two M4 spacing markers between stacked data SRAMs, the last
-  picoseconds of setup and hold (the ECO stage is still to be written), and
-  the partitions' IR drop, which needs more M5 straps over the SRAMs.
-- The partitions' own mutant draws (24 of 30 bank, 21 of 30 miss) need
-  directed tests of their own logic.
+- The ECO stage routes the whole block again, which moves the SRAM clock
+  wires and shifts slack by up to 23 ps; it has to keep the clock nets'
+  wires. Until then `ccu_bank` misses setup by 15.2 ps and hold by 14.9 ps,
+  and `ccu_miss` setup by 24.8 ps. The top has no ECO run yet.
+- The miss partition's IR drop on the denser grid is not measured yet.
+- Surviving partition mutants: bank 28 (a retry bit kept on a second miss)
+  and miss 100 (a replay without its wait) need finer directed timing; miss
+  23 is not understood. Bank 107 and miss 5, 6, 104 and 107 are argued
+  equivalent at the ports, and miss 25 (round-robin restart after an idle
+  cycle) rests on order that the specification leaves free.
 - The gate-level runs of the bank are to be repeated with the mended bench;
   those of the miss partition pass (run gatesim-2).
 - One mutant of the top's draw survives (bit 7 of `l2_req_data` in idle
