@@ -399,7 +399,9 @@ Partition outlines
 
 Both partitions have a core of 360 rows (97.2 um), the height that the miss
 partition's column of three register files needs (28 + 2 x 33.6 um with
-halos). A bank's two columns of data SRAMs (2 x 42 um) fit the same height.
+halos). A bank's two columns of data SRAMs (2 x 42 um, 2.16 um apart) fit the
+same height. The gap keeps the lowest read pin of the upper SRAM clear of the
+SRAM below it, which left two M4 spacing markers when they abutted.
 Each die adds a margin of 2.16 um on every side, which keeps the outer rails
 and their vias inside it and is a whole number of rows, sites and M4 and M5
 tracks, so a partition is 101.52 um high at the top.
@@ -417,27 +419,25 @@ and the target utilization. Widths are rounded up to the 0.054 um site.
      - ``ccu_bank``
      - ``ccu_miss``
    * - standard cells after the scan swap
-     - 1,569.0 um2
-     - 2,488.5 um2
+     - 1,577.2 um2
+     - 2,514.9 um2
    * - macros with halos
-     - 3,365.1 um2
+     - 3,442.0 um2
      - 919.1 um2
    * - target utilization
      - 52%
      - 54%
    * - core, (cells / target + macros) / 97.2 um
-     - 65.66 x 97.20 um
-     - 56.92 x 97.20 um
+     - 66.64 x 97.20 um
+     - 57.40 x 97.20 um
    * - die
-     - 69.984 x 101.52 um
-     - 61.236 x 101.52 um
-   * - utilization after placement
-     - 53.3%
-     - 54.5%
+     - 70.96 x 101.52 um
+     - 61.72 x 101.52 um
 
-The figures come from commit ``bc1acc0`` (``make place``, run place-6). Placement adds
-taps, spare cells and repair buffers, which is why the placed utilization is a
-point above the target. The outline is locked at RTL freeze.
+The figures come from the floorplan of run route-2. On place-6 (commit
+``bc1acc0``, without the SRAM gap) the placed utilization was 53.3% and 54.5%;
+placement adds taps, spare cells and repair buffers, which is why it is a
+point above the target. It has not been measured again on route-2. The outline is locked at RTL freeze.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -646,13 +646,17 @@ their drops add.
        on the M9 straps
    * - each partition
      - 0.5%
-     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+     - M1 and M2 rails, M5 and M6 straps at 2.7 um, M5 straps at 1.08 um over
+       each SRAM, supply pins on M6
 
 A bank draws 2.0 to 2.3 W/mm2 (18 mW of SRAMs and 6 to 10 mW of logic in
 0.0121 mm2, a planned estimate). The top mesh carries the current of all five
 partitions from the bump points, so the top takes the larger share. A
 partition is fed from above over its whole area through its M6 pins, so its
-own drop is small. The macros' supply pins are M4 stripes, joined to the partition grid through M5.
+own drop is small. The macros' supply pins are M4 stripes, joined to the
+partition grid through M5 straps of their own. With one core strap across a
+tag SRAM and straps at 5.4 um, the bank dropped 2.26% (signoff-1); the denser
+grid passed the IR check on the bank (route-2).
 On the 510 by 211 um die, a 50 um pitch gives about 40 bump points for each
 rail. The macro powers used for the analysis are 3 mW (``fakeram_256x64``),
 1.5 mW (``fakeram_32x46``), 2.5 mW (``fakeregfile_128x64``) and 2 mW

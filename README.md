@@ -69,7 +69,8 @@ listed in `runs/`.
 | Sign-off at every level | SIGNOFF PASS | FAIL on both partitions, top not run | signoff-1 |
 
 The die of place-6 is 389.232 x 187.11 um; with the partitions' origins on
-the top's tracks (route-1) it is 387.936 x 188.46 um. The three levels hold 100,666 placed
+the top's tracks (route-1) it is 387.936 x 188.46 um, and with the banks'
+SRAM gap (route-2) 391.932 x 188.46 um, where the top places at +22.7 ps. The three levels hold 100,666 placed
 instances with taps, spares and repair buffers. The top alone reads its
 partitions through views written from their placed databases, whose clock
 pins carry the delay of a clock net without a tree, so its own slack on paths
