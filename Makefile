@@ -23,7 +23,7 @@ test:
 	$(MAKE) ci-early check-floorplan-ccu_bank check-floorplan-ccu_miss check-floorplan-case check-flow-cases
 
 ci-function:
-	signoff run signoff/ccu.toml -j $(THREADS) --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/ccu.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/ci/function
 
 # the top's early run reads the partitions' views, so both are placed
 ci-place: views-ccu_bank views-ccu_miss
@@ -33,7 +33,11 @@ ci-synth-top: synth-ccu
 ci-early: ci-place ci-synth-top
 	signoff run signoff/ccu_bank.toml -j $(THREADS) --early build/ccu_bank/place.odb --out build/ci/early_ccu_bank
 	signoff run signoff/ccu_miss.toml -j $(THREADS) --early build/ccu_miss/place.odb --out build/ci/early_ccu_miss
-	signoff run signoff/ccu.toml -j $(THREADS) --early build/ccu/synth.v --out build/ci/early_ccu
+	@# the top's configuration names the routed partitions' views; before
+	@# routing, the early run reads the placed ones in a copy made here
+	mkdir -p build/ci
+	sed -e 's#/views_final/#/views/#g' signoff/ccu.toml > build/ci/ccu_placed.toml
+	signoff run build/ci/ccu_placed.toml -j $(THREADS) --early build/ccu/synth.v --out build/ci/early_ccu
 
 synth: $(addprefix synth-,$(LEVELS))
 
@@ -42,7 +46,7 @@ place: place-ccu_bank place-ccu_miss place-ccu
 # every level to GDS, the sign-off command on each, and the project's own
 # checks; a failing level does not stop the others
 signoff:
-	$(MAKE) final-ccu_bank final-ccu_miss final-ccu
+	$(MAKE) views_final-ccu_bank views_final-ccu_miss final-ccu
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \

@@ -525,14 +525,16 @@ beside the two strips.
 
    * - Dimension
      - um
-   * - width, 4 x 69.984 + 61.236 and four channels of 11.664 to 11.772
-     - 387.936
+   * - width, 4 x 70.956 + 61.722 and four channels of 11.556 to 11.718
+     - 391.932
    * - height, 19.44 + 101.52 + 67.50
      - 188.46
    * - area
-     - 73,110 um2
+     - 73,863 um2
 
-The figures come from the top's floorplan of run route-1.
+The figures come from the top's floorplan of run route-3 (the same as
+route-2's); on route-1, before the banks' SRAM gap, the die was
+387.936 um wide.
 
 At placement the top's own cells, with scan flops, spares and repair buffers,
 take 4,416 um2, about 13% of the strips and channels, because the strips are
@@ -622,7 +624,17 @@ Clock tree
 The ``clk`` pin is at the south centre. The top's trunk runs along the south
 strip to each partition's clock pin and up the channels to the north strip.
 The top's own registers are delayed to the partitions' arrival, about 500 ps,
-which leaves 95 ps below the insertion limit. SRAM clock pins join the register
+which leaves 95 ps below the insertion limit.
+
+The tree builder alone spreads the top's registers over 160 to 170 ps: the
+``clk`` pin is at the south edge, the builder roots the tree among the
+north-strip sinks, and the south strip and the channels hang on long
+branches around the partitions. The flow therefore balances the tree at its
+leaves after the builder: a leaf net whose registers arrive, on average, more
+than 45 ps before the latest leaf gets delay stages ahead of its driver (or
+between a mixed net and its registers), each stage measured again at the
+slow corner in the next round. The partitions' trunk then meets the mean of
+the balanced registers, which is the budget of the table above. SRAM clock pins join the register
 tree rather than a separate macro tree. The scheduler ports' clock is balanced
 to the same insertion outside the block. SLVT cells stay under 25% at each
 level.
@@ -657,8 +669,8 @@ own drop is small. The macros' supply pins are M4 stripes, joined to the
 partition grid through M5 straps of their own. With one core strap across a
 tag SRAM and straps at 5.4 um, the bank dropped 2.26% (signoff-1); the denser
 grid passed the IR check on the bank (route-2).
-On the 510 by 211 um die, a 50 um pitch gives about 40 bump points for each
-rail. The macro powers used for the analysis are 3 mW (``fakeram_256x64``),
+On the 391.9 by 188.5 um die, a 50 um pitch gives about 32 bump points for
+each rail. The macro powers used for the analysis are 3 mW (``fakeram_256x64``),
 1.5 mW (``fakeram_32x46``), 2.5 mW (``fakeregfile_128x64``) and 2 mW
 (``fakeregfile_64x64``), all estimates. The strap pitches are set in the power
 grid script and confirmed by the IR check at each level.

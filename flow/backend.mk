@@ -1,13 +1,18 @@
 BACKEND_LEVELS := ccu_bank ccu_miss
 
+# pinned thread counts of single stages, where they differ from THREADS
+# The miss partition's ECO stage routes the whole block again, which took
+# over two hours at four threads on route-3; it runs at eight, always.
+ccu_miss_eco_THREADS := 8
+
 # openroad stages after placement, each from the database of the one before
 # each stage reads the level's settings and its own file of the level, if any
 define backend_stage
 build/$(1)/$(2).sha: build/$(1)/$(4).odb $(FLOW_LIB) flow/lib/run_$(3).tcl flow/$(1)/setup.tcl $(5) $(SDC_$(1)) flow-stamp
-	$$(call stamp,$$@,build/$(1)/$(4).odb $(FLOW_LIB) flow/lib/run_$(3).tcl flow/$(1)/setup.tcl $(5) $(SDC_$(1)) $(wildcard constraints/$(1).sdc),$(THREADS))
+	$$(call stamp,$$@,build/$(1)/$(4).odb $(FLOW_LIB) flow/lib/run_$(3).tcl flow/$(1)/setup.tcl $(5) $(SDC_$(1)) $(wildcard constraints/$(1).sdc),$(or $($(1)_$(2)_THREADS),$(THREADS)))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).sha
-	LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) SDC=$(SDC_$(1)) \
+	LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(or $($(1)_$(2)_THREADS),$(THREADS)) SDC=$(SDC_$(1)) \
 	  openroad -no_init -exit flow/lib/run_$(3).tcl > build/$(1)/$(2).log 2>&1 \
 	  || { tail -20 build/$(1)/$(2).log; exit 1; }
 	@head -3 build/$(1)/reports/$(2).txt 2>/dev/null || true
@@ -36,7 +41,7 @@ build/$(1)/views_final/$(1)_fast.latency: build/$(1)/views_final/$(1)_fast.lib
 
 .PHONY: views_final-$(1)
 views_final-$(1): build/$(1)/views_final/$(1).lef build/$(1)/views_final/$(1)_slow.lib \
-  build/$(1)/views_final/$(1)_fast.lib
+  build/$(1)/views_final/$(1)_fast.lib build/$(1)/views_final/$(1)_typical.lib
 endef
 
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),cts,cts,place,flow/$(level)/clock.tcl)))

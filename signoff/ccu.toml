@@ -57,15 +57,15 @@ model = ["macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "ccu_bank"
-lef = "build/ccu_bank/views/ccu_bank.lef"
-gds = "build/ccu_bank/views/ccu_bank.gds"
-lib = { slow = "build/ccu_bank/views/ccu_bank_slow.lib", fast = "build/ccu_bank/views/ccu_bank_fast.lib", typical = "build/ccu_bank/views/ccu_bank_typical.lib" }
+lef = "build/ccu_bank/views_final/ccu_bank.lef"
+gds = "build/ccu_bank/final.gds"
+lib = { slow = "build/ccu_bank/views_final/ccu_bank_slow.lib", fast = "build/ccu_bank/views_final/ccu_bank_fast.lib", typical = "build/ccu_bank/views_final/ccu_bank_typical.lib" }
 
 [[macro]]
 name = "ccu_miss"
-lef = "build/ccu_miss/views/ccu_miss.lef"
-gds = "build/ccu_miss/views/ccu_miss.gds"
-lib = { slow = "build/ccu_miss/views/ccu_miss_slow.lib", fast = "build/ccu_miss/views/ccu_miss_fast.lib", typical = "build/ccu_miss/views/ccu_miss_typical.lib" }
+lef = "build/ccu_miss/views_final/ccu_miss.lef"
+gds = "build/ccu_miss/final.gds"
+lib = { slow = "build/ccu_miss/views_final/ccu_miss_slow.lib", fast = "build/ccu_miss/views_final/ccu_miss_fast.lib", typical = "build/ccu_miss/views_final/ccu_miss_typical.lib" }
 
 # resets
 [[crossing]]
@@ -113,14 +113,15 @@ module = "ccu_miss_entry"
 text = ["default: begin"]
 reason = "state is reset to FREE and loaded only from state_next, which every arm sets to one of the seven codes of state_t, so the unused code 3'd7 that the default arm catches never occurs"
 
-# Bumps are 50 um apart on each rail, on the M9 straps (VDD every 25 um from
-# x = 8.2, VSS from x = 5.0), in a grid offset by half a pitch between the rails.
 [[allow]]
 what = "constant_output"
 names = ["l2_req_data[39]", "l2_req_data[40]", "l2_req_data[41]", "l2_req_data[42]", "l2_req_data[43]", "l2_req_data[44]", "l2_req_data[45]", "l2_req_data[46]", "l2_req_data[47]", "l2_req_data[48]", "l2_req_data[49]", "l2_req_data[50]", "l2_req_data[51]", "l2_req_data[52]", "l2_req_data[53]", "l2_req_data[54]", "l2_req_data[55]", "l2_req_data[56]", "l2_req_data[57]", "l2_req_data[58]", "l2_req_data[59]", "l2_req_data[60]", "l2_req_data[61]", "l2_req_data[62]", "l2_req_data[63]"]
 reason = "the zero field of the L2 request word and bit 5 of the MSHR id, never set with 24 MSHRs, are constants in the miss partition"
 
+# Bumps are 50 um apart on each rail, on the M9 straps (VDD every 25 um from
+# x = 8.2, VSS from x = 5.0), in a grid offset by half a pitch between the
+# rails, over the whole 391.932 x 188.46 um die.
 [power]
 workload = "test=workload"
-sources.VDD = [["M9", 8.2, 25.0], ["M9", 8.2, 75.0], ["M9", 8.2, 125.0], ["M9", 8.2, 175.0], ["M9", 58.2, 25.0], ["M9", 58.2, 75.0], ["M9", 58.2, 125.0], ["M9", 58.2, 175.0], ["M9", 108.2, 25.0], ["M9", 108.2, 75.0], ["M9", 108.2, 125.0], ["M9", 108.2, 175.0], ["M9", 158.2, 25.0], ["M9", 158.2, 75.0], ["M9", 158.2, 125.0], ["M9", 158.2, 175.0], ["M9", 208.2, 25.0], ["M9", 208.2, 75.0], ["M9", 208.2, 125.0], ["M9", 208.2, 175.0], ["M9", 258.2, 25.0], ["M9", 258.2, 75.0], ["M9", 258.2, 125.0], ["M9", 258.2, 175.0], ["M9", 308.2, 25.0], ["M9", 308.2, 75.0], ["M9", 308.2, 125.0], ["M9", 308.2, 175.0], ["M9", 358.2, 25.0], ["M9", 358.2, 75.0], ["M9", 358.2, 125.0], ["M9", 358.2, 175.0], ["M9", 408.2, 25.0], ["M9", 408.2, 75.0], ["M9", 408.2, 125.0], ["M9", 408.2, 175.0], ["M9", 458.2, 25.0], ["M9", 458.2, 75.0], ["M9", 458.2, 125.0], ["M9", 458.2, 175.0], ["M9", 508.2, 25.0], ["M9", 508.2, 75.0], ["M9", 508.2, 125.0], ["M9", 508.2, 175.0]]
-sources.VSS = [["M9", 30.0, 20.0], ["M9", 30.0, 70.0], ["M9", 30.0, 120.0], ["M9", 30.0, 170.0], ["M9", 80.0, 20.0], ["M9", 80.0, 70.0], ["M9", 80.0, 120.0], ["M9", 80.0, 170.0], ["M9", 130.0, 20.0], ["M9", 130.0, 70.0], ["M9", 130.0, 120.0], ["M9", 130.0, 170.0], ["M9", 180.0, 20.0], ["M9", 180.0, 70.0], ["M9", 180.0, 120.0], ["M9", 180.0, 170.0], ["M9", 230.0, 20.0], ["M9", 230.0, 70.0], ["M9", 230.0, 120.0], ["M9", 230.0, 170.0], ["M9", 280.0, 20.0], ["M9", 280.0, 70.0], ["M9", 280.0, 120.0], ["M9", 280.0, 170.0], ["M9", 330.0, 20.0], ["M9", 330.0, 70.0], ["M9", 330.0, 120.0], ["M9", 330.0, 170.0], ["M9", 380.0, 20.0], ["M9", 380.0, 70.0], ["M9", 380.0, 120.0], ["M9", 380.0, 170.0], ["M9", 430.0, 20.0], ["M9", 430.0, 70.0], ["M9", 430.0, 120.0], ["M9", 430.0, 170.0], ["M9", 480.0, 20.0], ["M9", 480.0, 70.0], ["M9", 480.0, 120.0], ["M9", 480.0, 170.0]]
+sources.VDD = [["M9", 8.2, 25.0], ["M9", 8.2, 75.0], ["M9", 8.2, 125.0], ["M9", 8.2, 175.0], ["M9", 58.2, 25.0], ["M9", 58.2, 75.0], ["M9", 58.2, 125.0], ["M9", 58.2, 175.0], ["M9", 108.2, 25.0], ["M9", 108.2, 75.0], ["M9", 108.2, 125.0], ["M9", 108.2, 175.0], ["M9", 158.2, 25.0], ["M9", 158.2, 75.0], ["M9", 158.2, 125.0], ["M9", 158.2, 175.0], ["M9", 208.2, 25.0], ["M9", 208.2, 75.0], ["M9", 208.2, 125.0], ["M9", 208.2, 175.0], ["M9", 258.2, 25.0], ["M9", 258.2, 75.0], ["M9", 258.2, 125.0], ["M9", 258.2, 175.0], ["M9", 308.2, 25.0], ["M9", 308.2, 75.0], ["M9", 308.2, 125.0], ["M9", 308.2, 175.0], ["M9", 358.2, 25.0], ["M9", 358.2, 75.0], ["M9", 358.2, 125.0], ["M9", 358.2, 175.0]]
+sources.VSS = [["M9", 30.0, 20.0], ["M9", 30.0, 70.0], ["M9", 30.0, 120.0], ["M9", 30.0, 170.0], ["M9", 80.0, 20.0], ["M9", 80.0, 70.0], ["M9", 80.0, 120.0], ["M9", 80.0, 170.0], ["M9", 130.0, 20.0], ["M9", 130.0, 70.0], ["M9", 130.0, 120.0], ["M9", 130.0, 170.0], ["M9", 180.0, 20.0], ["M9", 180.0, 70.0], ["M9", 180.0, 120.0], ["M9", 180.0, 170.0], ["M9", 230.0, 20.0], ["M9", 230.0, 70.0], ["M9", 230.0, 120.0], ["M9", 230.0, 170.0], ["M9", 280.0, 20.0], ["M9", 280.0, 70.0], ["M9", 280.0, 120.0], ["M9", 280.0, 170.0], ["M9", 330.0, 20.0], ["M9", 330.0, 70.0], ["M9", 330.0, 120.0], ["M9", 330.0, 170.0], ["M9", 380.0, 20.0], ["M9", 380.0, 70.0], ["M9", 380.0, 120.0], ["M9", 380.0, 170.0]]

@@ -13,4 +13,17 @@ set trunk_buffer BUFx12_ASAP7_75t_$primary_vt
 set trunk_delay_buffer BUFx4_ASAP7_75t_$primary_vt
 set trunk_step_um 40.0
 set trunk_track_um 4.0
-set trunk_tolerance_ps 6.0
+# With a tolerance of 6 ps, a partition 14 ps late on the trial of route-3
+# delayed the whole register tree by a 49 ps stage, and the rounds after it
+# ended 40 ps higher, 16 ps short of the insertion limit; 15 ps of tolerance
+# keeps the skew inside 100 ps with the partitions' own spread of 40 ps.
+set trunk_tolerance_ps 15.0
+
+# leaves of the registers' tree
+# A leaf whose registers arrive more than the window before the latest leaf
+# gets delay stages; half a stage is left on either side of the window.
+set clock_leaf_buffer BUFx2_ASAP7_75t_$primary_vt
+set leaf_window_ps 45.0
+# where a net drives both registers and further buffers, the registers
+# alone move behind the stages, and the last stage drives them
+set clock_leaf_last_buffer BUFx4_ASAP7_75t_$primary_vt

@@ -25,7 +25,8 @@ foreach inst [$block getInsts] {
 # tree of the top's registers
 # The registers lie in the strips and channels around the partitions, and a
 # tree planned across the partitions left 255 ps of skew, against 172 ps with
-# the buffers kept off them and the levels balanced.
+# the buffers kept off them and the levels balanced; the leaves are balanced
+# further below.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
@@ -141,12 +142,262 @@ foreach iterm $register_roots {
 }
 detailed_placement
 
+set delays 0
+
+# leaves
+# The builder balances the gated branches and the far sinks of the strips
+# only coarsely (358 to 530 ps on the trial of route-2), so each leaf net whose
+# registers arrive on average earlier than the latest leaf less a window gets
+# delay stages at its driver. The stage delay is measured again each round.
+proc register_leaves {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach pin [sta::all_registers -clock_pins -clock [get_clocks clk]] {
+    set inst [$pin instance]
+    set cell [get_property $inst ref_name]
+    if {[string match ICG* $cell] || [[[ord::get_db] findMaster $cell] isBlock]} {
+      continue
+    }
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    set net [$iterm getNet]
+    dict lappend leaves [$net getName] [arrival $pin]
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# the clock input of a leaf's driver: a buffer's A, a clock gate's CLK
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# delay stages ahead of a leaf's driver, so that it still drives its own
+# registers and each stage drives one input
+proc delay_before {inst count} {
+  set input [clock_input $inst]
+  lassign [$inst getLocation] x y
+  set net [$input getNet]
+  $input disconnect
+  for {set i 0} {$i < $count} {incr i} {
+    set stage [add_buffer $::clock_leaf_buffer clktrunk_leaf_$::delays [microns $x] [microns $y] $net]
+    set net [[$stage findITerm Y] getNet]
+    incr ::delays
+  }
+  $input connect $net
+}
+
+# a net whose loads are all registers or other sinks, with no buffer or
+# clock gate that leads on to other leaves
+proc leaf_is_pure {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]
+          || [string match {ICG*} [$master getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# delay stages between a mixed net and its registers alone, the last stage
+# of the leaf's own size
+proc delay_registers {net count} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {![string match {BUF*} [$master getName]] && ![string match {INV*} [$master getName]]
+          && ![string match {ICG*} [$master getName]]} {
+        lappend registers $iterm
+      }
+    }
+  }
+  lassign [[net_driver $net] getLocation] x y
+  set input $net
+  for {set i 0} {$i < $count} {incr i} {
+    set master [expr {$i == $count - 1 ? $::clock_leaf_last_buffer : $::clock_leaf_buffer}]
+    set stage [add_buffer $master clktrunk_leaf_$::delays [microns $x] [microns $y] $input]
+    set input [[$stage findITerm Y] getNet]
+    incr ::delays
+  }
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $input
+  }
+}
+
+# registered leaves below a clock gate's output, through buffers and
+# further gates
+proc downstream_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match {BUF*} $master] || [string match {INV*} $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match {ICG*} $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+    } else {
+      lappend leaves [$net getName]
+      continue
+    }
+    if {$output ne "NULL"} {
+      lappend leaves {*}[downstream_leaves $output]
+    }
+  }
+  return [lsort -unique $leaves]
+}
+
+# clock gates, the earliest first
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {ICG*} [[$inst getMaster] getName]]} {
+      set pin [sta::find_pin [$inst getName]/CLK]
+      lappend gates [list $inst [arrival $pin]]
+    }
+  }
+  return [lmap entry [lsort -real -index 1 $gates] {lindex $entry 0}]
+}
+
+set leaf_stage_ps 20.0
+set leaf_delayed {}
+update_arrivals
+for {set round 0} {$round < 4} {incr round} {
+  set leaves [register_leaves]
+  set all {}
+  set means {}
+  dict for {name leaf_times} $leaves {
+    lappend all {*}$leaf_times
+    lappend means [list $name [mean $leaf_times] [llength $leaf_times]]
+  }
+  set means [lsort -real -index 1 $means]
+  set latest [lindex $means end 1]
+  puts [format "leaf round %d: %d leaves, registers %.1f to %.1f ps, latest leaf mean %.1f ps" \
+    $round [dict size $leaves] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $latest]
+  foreach quantile {0.1 0.25 0.5 0.75 0.9} {
+    puts [format "leaf round %d: quantile %.2f of leaf means %.1f ps" $round $quantile \
+      [lindex $means [expr {int($quantile * ([llength $means] - 1))}] 1]]
+  }
+  foreach entry [lrange $means end-7 end] {
+    lassign $entry name leaf_time count
+    set driver [net_driver [$block findNet $name]]
+    set where [expr {$driver eq "" ? "port" : "[[$driver getMaster] getName] at [lmap v [$driver getLocation] {microns $v}]"}]
+    puts [format "leaf round %d: late leaf %s, %d registers, %.1f ps, driven by %s" $round $name $count $leaf_time $where]
+  }
+
+  # measured stage delay, from the leaves delayed in the last round
+  set change 0.0
+  set stages 0
+  dict for {name count} $leaf_delayed {
+    if {[dict exists $leaves $name]} {
+      set change [expr {$change + [mean [dict get $leaves $name]] - [dict get $leaf_before $name]}]
+      incr stages $count
+    }
+  }
+  if {$stages} {
+    set leaf_stage_ps [expr {max(5.0, $change / $stages)}]
+    puts [format "leaf round %d: %.1f ps a delay stage" $round $leaf_stage_ps]
+  }
+
+  set target [expr {$latest - $leaf_window_ps}]
+  set leaf_delayed {}
+  set leaf_before {}
+  set counts {}
+  foreach entry $means {
+    lassign $entry name leaf_time
+    dict set counts $name [expr {max(0, int(round(($target - $leaf_time) / $leaf_stage_ps)))}]
+  }
+
+  # A clock gate whose leaves all need delay takes the common part ahead of
+  # its clock pin, so that its enable keeps the time that the stock tree
+  # gave it: delayed below the gate, the port gates' enables missed setup by
+  # up to 84 ps on the trial of route-3.
+  set hoisted 0
+  foreach gate [clock_gates] {
+    set below [downstream_leaves [[$gate findITerm GCLK] getNet]]
+    set common {}
+    foreach name $below {
+      if {[dict exists $counts $name]} {
+        lappend common [dict get $counts $name]
+      } else {
+        set common {}
+        break
+      }
+    }
+    if {![llength $common]} {
+      continue
+    }
+    set shift [tcl::mathfunc::min {*}$common]
+    if {$shift > 0} {
+      delay_before $gate $shift
+      foreach name $below {
+        dict set counts $name [expr {[dict get $counts $name] - $shift}]
+        dict set leaf_delayed $name [expr {[dict exists $leaf_delayed $name] ? [dict get $leaf_delayed $name] + $shift : $shift}]
+        dict set leaf_before $name [mean [dict get $leaves $name]]
+      }
+      incr hoisted
+    }
+  }
+  if {$hoisted} {
+    puts [format "leaf round %d: %d clock gates delayed at their clock pins" $round $hoisted]
+  }
+
+  foreach entry $means {
+    lassign $entry name leaf_time
+    set count [dict get $counts $name]
+    if {$count <= 0} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    if {[leaf_is_pure $net] && [clock_input $driver] ne ""} {
+      delay_before $driver $count
+    } else {
+      delay_registers $net $count
+    }
+    dict set leaf_delayed $name [expr {[dict exists $leaf_delayed $name] ? [dict get $leaf_delayed $name] + $count : $count}]
+    dict set leaf_before $name $leaf_time
+  }
+  if {![dict size $leaf_delayed]} {
+    break
+  }
+  puts [format "leaf round %d: %d leaves delayed" $round [dict size $leaf_delayed]]
+  detailed_placement
+  update_arrivals
+}
+
 # balance
 # The target of a partition's pin is the top's mean register arrival less the
 # mean latency of the partition's own flops. Where a branch cannot be that
 # early, the registers' tree is delayed instead. A delay stage is first
 # taken as 25 ps at the slow corner, and each round measures it again.
-set delays 0
 proc delay_after {buffer count} {
   lassign [$buffer getLocation] x y
   for {set i 0} {$i < $count} {incr i} {
@@ -189,7 +440,12 @@ for {set round 0} {$round < 8} {incr round} {
   set before $times
   set previous {}
 
-  if {$worst < -max($trunk_tolerance_ps, $stage_ps / 2)} {
+  # The registers are delayed only where the trunk alone is too slow, in the
+  # first round: a partition a little late after a round of stages stays so,
+  # because a stage at the registers' root is twice a trunk stage (49 ps on
+  # the trial of route-3). The first round takes whole stages below the
+  # deficit, while the stage is an estimate, and later rounds the nearest.
+  if {$round == 0 && $worst < -max($trunk_tolerance_ps, $stage_ps / 2)} {
     set count [expr {max(1, int(round(-$worst / $stage_ps)))}]
     delay_after $register_root $count
     dict for {name deficit} $deficits {
@@ -197,7 +453,7 @@ for {set round 0} {$round < 8} {incr round} {
     }
   } else {
     dict for {name deficit} $deficits {
-      set count [expr {int(round($deficit / $stage_ps))}]
+      set count [expr {$round == 0 ? int(floor($deficit / $stage_ps)) : int(round($deficit / $stage_ps))}]
       if {$deficit > $trunk_tolerance_ps && $count > 0} {
         delay_after [lindex [dict get $branch_roots $name] 0] $count
         dict set previous $name $count

@@ -1,11 +1,15 @@
 # margins of the repair on extracted parasitics
-# The second route also moves the clock wires to the srams, which shifted
-# slack by up to 23 ps on route-2, more than these margins cover. A hold
-# margin of 25 ps on the bank added enough buffers to congest the global
-# route, so the margins stay here until the clock wires can be kept.
-set eco_setup_margin 5
-set eco_hold_margin 8
+# Setup is repaired to a margin above the 11 ps by which sign-off read the
+# bank worse than the flow on route-2; it resizes cells only. Hold is
+# repaired to a small margin, and the macros' clock pins keep the
+# constraints' uncertainty: on the bank of route-3, 14 ps there and a margin
+# of 8 ps put up to eight buffers on an SRAM input, spread along the crowded
+# pin edge, and setup failed by 410 ps. The guides of the first route are
+# kept, so the second route moves the macros' clock wires little.
+set eco_setup_margin 15
+set eco_hold_margin 4
 set eco_slew_margin 10
+set eco_macro_hold_uncertainty 8
 
 # functional edits on spare cells; none in the first tape-out
 proc eco_edits {} {

@@ -42,10 +42,33 @@ foreach corner $corners {
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
 
+# hold margin at the macros
+# The macros' inputs need the most hold, and their clock wires are the ones
+# that moved most when the block was routed again (23 ps on route-2), so the
+# repair holds the inputs of the macros to a wider clock uncertainty than
+# those of the flops.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
+        lappend macro_clock_pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+}
+if {[llength $macro_clock_pins]} {
+  set_clock_uncertainty -hold $eco_macro_hold_uncertainty $macro_clock_pins
+}
+lappend report [format "macro clock pins with %.0f ps of hold uncertainty: %d" \
+  $eco_macro_hold_uncertainty [llength $macro_clock_pins]]
+
 # edits
 # Every placed cell is locked while the edits are legalised, so that only new
-# and resized cells move.
+# and resized cells move. The global route is opened for incremental changes
+# first, so that only the nets that the edits touch get new guides.
 remove_fillers
+global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
@@ -92,8 +115,14 @@ lappend report [format "edits: %d cells added, %d resized, %d moved" $added $res
 
 # fill and route
 # The routed wires no longer fit the moved pins, and an incremental detailed
-# route on this database took every net as new and stopped, so every signal
-# wire is removed and the whole block is routed again on fresh guides.
+# route that kept the other wires stopped on eco-1, so every signal wire is
+# removed and the block is routed again, on the guides of the first route
+# for the nets that the edits left alone. A new global route of every net
+# moved the macros' clock wires and shifted slack by up to 23 ps (route-2).
+# The hold buffers crowd the macros' pin edges, where the global route of
+# route-3 kept a few hundred gcells of overflow after 30 rounds (0.15% of the
+# demand), so the route goes on to the detailed router, which clears them;
+# its marker count is reported below and judged by the sign-off run.
 set fill_cells {}
 foreach vt $vt_tags {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
@@ -110,7 +139,7 @@ foreach net [$block getNets] {
 }
 set_global_routing_layer_adjustment M2-$top_layer $route_adjustment
 utl::teeStringBegin
-global_route -congestion_iterations 30 -verbose \
+global_route -end_incremental -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $build_dir/reports/eco_congestion.rpt
 set route_log [utl::teeStringEnd]
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
