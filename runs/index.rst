@@ -382,8 +382,53 @@ standard-cell area of the level, macros excluded.
      - 0
      - 4,660.9
 
+   * - route-3
+     - 2026-12-22
+     - ``2328bab``
+     - ``ccu_bank``
+     - final after the ECO stage
+     - +15.2
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 3,017.9
+   * - route-3
+     - 2026-12-22
+     - ``2328bab``
+     - ``ccu``
+     - clock tree (trial on views from before the partitions' ECO)
+     - -15.5
+     - -76.5
+     - +5.3
+     - 
+     - 
+     - 5,011.6
+   * - route-3
+     - 2026-12-22
+     - ``2328bab``
+     - ``ccu``
+     - global route of the trial (fail, GRT-0229 in repair)
+     - -142.7
+     - -6,541
+     - 
+     - 0
+     - 
+     - 
+   * - signoff-2
+     - 2026-12-22
+     - ``2328bab``
+     - ``ccu_bank``
+     - sign-off, SIGNOFF PASS
+     - +5.3
+     - 0
+     - +4.4
+     - 
+     - 0
+     - 
+
 Records: function-1, mutants-1 (with mutants-2), place-2, place-3, place-4
-(with place-5), flat-1 (with flat-2), route-1, signoff-1, eco-1, route-2. place-6 repeats place-5 on the RTL of
+(with place-5), flat-1 (with flat-2), route-1, signoff-1, eco-1, route-2, route-3, signoff-2. place-6 repeats place-5 on the RTL of
 flat-2. The logs of synth-1 and place-1 were not kept, so their figures can't be read again.
 synth-1 set ``MSHR_ENTRIES`` to 24 (19,433 cells against 24,924 at 32).
 place-1 placed the top on stand-in abstracts of the partitions, before their

@@ -20,23 +20,44 @@ miss partition in one row, the north strip with the port registers and
 crossbars above it, and the south strip with the update intake and the fill
 bus below it.
 
+![Routed bank partition](doc/images/ccu_bank_final.png)
+
+The routed bank partition (run route-3, `make pictures`): the four data SRAMs
+in two columns at the sides, the four tag SRAMs between them at the top, and
+the logic in the middle column down to the south edge, where the miss queue,
+fill bus and clock pins stand.
+
 ## Status
 
-The design is not signed off. All three levels are synthesized, floorplanned,
+The design is not signed off as a whole. The bank partition `ccu_bank` is:
+`signoff` says SIGNOFF PASS on its final layout of route-3 (run signoff-2).
+All three levels are synthesized, floorplanned,
 scan-inserted and placed. Both partitions are routed to GDS and have been
-through a whole `signoff` run (runs route-1 and signoff-1), and were built
-again on a denser supply grid with an ECO stage after routing (route-2): the
-bank now passes IR drop, routing and electrical checks, and both route
-without markers, but each keeps 15 to 25 ps of setup or hold. The top has a
-clock trunk to the partitions' pins by script, but the tree of its own
-registers still spreads over 172 ps, and it has no detailed route or GDS yet.
-Every miss stands in `signoff/pending` with its figure.
+through a whole `signoff` run (runs route-1 and signoff-1). Run route-3 built
+every level again from an empty build folder and reproduced route-2's
+partitions exactly; its ECO stage now keeps the first route's guides for the
+nets that the repair leaves alone, and repairs hold to a small margin
+(see the rows of route-3 below). The top's clock stage balances the
+registers' tree at its leaves and moves the common delay of each clock
+gate's leaves ahead of the gate; on a trial this brought the registers
+within 56 ps of each other at placement, but the global route reads the
+south strip up to 170 ps later than the placement estimate, and the top has
+no detailed route or GDS yet. Every miss stands in `signoff/pending` with
+its figure.
+
+RTL freeze: the RTL of commit `868b8c2` (unchanged since) is frozen from the
+commit that adds this paragraph. The results of route-3 call for no RTL
+change: the top's misses come from its clock tree, and the bank's setup miss
+of route-2 from the ECO stage's margins. From here an RTL change needs a
+reason from a report, a review finding or a failing test, and the coverage
+check runs in CI. The die of the designed floorplan, 391.932 x 188.46 um
+(73,863 um2), is derived in the plan's die section.
 
 Figures below come from commit `bc1acc0` unless the row says otherwise; runs
 route-1 and signoff-1 ran the back-end scripts of commit `868b8c2` on its
-placed databases, and run route-2 and mutants-5 the RTL, bench and scripts of
-the commit that adds the route-2 record. Each names the run that made it, as
-listed in `runs/`.
+placed databases, run route-2 and mutants-5 the RTL, bench and scripts of
+the commit that adds the route-2 record, and run route-3 the flow of commit
+`2328bab`. Each names the run that made it, as listed in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -44,7 +65,7 @@ listed in `runs/`.
 | Hit latency, no bank conflict | at most 11 cycles | 11 | function-4 |
 | Testbench | every run passes | 10 of 10 | function-4 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | mutants-4 |
-| Mutants caught in the partitions' own draws | 26 of 30, 14 of 20 | 29/30, 19/20 bank; 27/30, 17/20 miss | mutants-5 |
+| Mutants caught in the partitions' own draws | 26 of 30, 14 of 20 | 28/30, 19/20 bank (signoff-2); 27/30, 17/20 miss (mutants-5) | signoff-2, mutants-5 |
 | Line and branch coverage | 90% each (from RTL freeze) | 100%, 100% | mutants-4 |
 | Placed setup WNS at SS, `ccu_bank` | no worse than -50 ps | +10.6 ps | place-6 |
 | Placed setup WNS at SS, `ccu_miss` | no worse than -50 ps | +33.7 ps | place-6 |
@@ -60,13 +81,13 @@ listed in `runs/`.
 | Scan chains | 24, four a level | 24 stitched, every flop on a chain, shift passes | place-6, scan-1 |
 | Control outputs after reset (four-state) | never unknown | 18 of 18 known | scan-1 |
 | SLVT share of cells | at most 25% | 11.0% bank, 14.5% miss, 10.6% top (placement) | place-6 |
-| Clock insertion delay in a partition, skew | at most 350 ps, 100 ps | 276 ps, 30 ps bank; 271 ps, 36 ps miss | route-1 |
-| Clock insertion delay at the top, skew | at most 595 ps, 100 ps | 792 ps, 436 ps (missed); trunk trial: pins within 11 ps of target, registers' skew 172 ps | route-1, route-2 |
-| Routed setup and hold, `ccu_bank` (extracted) | no negative slack | -15.2 ps setup, -14.9 ps hold at FF (missed) | route-2 |
+| Clock insertion delay in a partition, skew | at most 350 ps, 100 ps | 219 ps, 37 ps bank (flops, SS, route-3); 271 ps, 36 ps miss (route-1) | route-3, route-1 |
+| Clock insertion delay at the top, skew | at most 595 ps, 100 ps | trial: registers 474 to 530 ps at placement, up to 701 ps at global route (missed); 792 ps, 436 ps on route-1 | route-3, route-1 |
+| Routed setup and hold, `ccu_bank` (extracted) | no negative slack | +5.3 ps setup, +4.4 ps hold (sign-off's own timing) | signoff-2 |
 | Routed setup and hold, `ccu_miss` (extracted) | no negative slack | -24.8 ps setup, hold met (flow's report, missed) | route-2 |
-| Detailed-route violations | 0 | 0 bank, 0 miss, top not routed | route-2 |
-| Static IR drop inside a partition | 0.5% a rail | within the limit on the bank; 1.21% miss before the grid change | route-2, signoff-1 |
-| Sign-off at every level | SIGNOFF PASS | FAIL on both partitions, top not run | signoff-1 |
+| Detailed-route violations | 0 | 0 bank (route-3), 0 miss (route-2), top not routed | route-3, route-2 |
+| Static IR drop inside a partition | 0.5% a rail | within the limit on the bank (signoff-2); 1.21% miss before the grid change (signoff-1) | signoff-2, signoff-1 |
+| Sign-off at every level | SIGNOFF PASS | `ccu_bank` SIGNOFF PASS; `ccu_miss` and the top not passed | signoff-2 |
 
 The die of place-6 is 389.232 x 187.11 um; with the partitions' origins on
 the top's tracks (route-1) it is 387.936 x 188.46 um, and with the banks'
@@ -112,17 +133,19 @@ placement results depend on them.
 
 ## Open items
 
-- The top's clock tree: the trunk to the partitions' pins balances them to
-  the registers' mean, but the stock tree of the top's registers spreads over
-  172 ps against 100 ps. Separate trees for the north and south strips,
-  balanced by the same trunk, are next.
-- The top's detailed route, GDS and whole sign-off run.
-- The ECO stage routes the whole block again, which moves the SRAM clock
-  wires and shifts slack by up to 23 ps; it has to keep the clock nets'
-  wires. Until then `ccu_bank` misses setup by 15.2 ps and hold by 14.9 ps,
-  and `ccu_miss` setup by 24.8 ps. The top has no ECO run yet.
+- The top's clock tree: the leaves are balanced on placement estimates, and
+  the global route reads the south strip's registers up to 170 ps later
+  (701 ps at a spare flop, 656 ps at the update registers). Balancing on
+  global-route parasitics, and a tree of its own for the south strip and
+  the channels from the trunk that passes under them, are next.
+- The top's global route: repair on its parasitics stopped with GRT-0229
+  (edge usage 65534 at one gcell) on the trial of route-3, with setup at
+  -142.7 ps on the ordering loop into the miss partition; no detailed route,
+  GDS or whole sign-off run of the top yet.
+- The partitions' ECO stage: see the rows of route-3 for what is left.
 - The miss partition's IR drop on the denser grid is not measured yet.
-- Surviving partition mutants: bank 28 (a retry bit kept on a second miss)
+- Surviving partition mutants: bank 0 (the tag SRAM's enable held on, new in
+  the draw of signoff-2; a test for it is open), bank 28 (a retry bit kept on a second miss)
   and miss 100 (a replay without its wait) need finer directed timing; miss
   23 is not understood. Bank 107 and miss 5, 6, 104 and 107 are argued
   equivalent at the ports, and miss 25 (round-robin restart after an idle
@@ -131,4 +154,5 @@ placement results depend on them.
   those of the miss partition pass (run gatesim-2).
 - One mutant of the top's draw survives (bit 7 of `l2_req_data` in idle
   cycles, where the word is undefined).
-- RTL freeze is not declared.
+- `make signoff` has not been run from a clean checkout in one piece; its
+  parts ran as route-3.
