@@ -426,9 +426,31 @@ standard-cell area of the level, macros excluded.
      - 
      - 0
      - 
+   * - route-3
+     - 2026-12-22
+     - ``2328bab``
+     - ``ccu_miss``
+     - final after the ECO stage
+     - +0.6
+     - 0
+     - +4.3
+     - 0
+     - 4
+     - 4,660.9
+   * - signoff-3
+     - 2026-12-22
+     - ``2328bab``
+     - ``ccu_miss``
+     - sign-off, FAIL (hold at input ports)
+     - +31.6
+     - 0
+     - -20.1
+     - 
+     - 0
+     - 
 
 Records: function-1, mutants-1 (with mutants-2), place-2, place-3, place-4
-(with place-5), flat-1 (with flat-2), route-1, signoff-1, eco-1, route-2, route-3, signoff-2. place-6 repeats place-5 on the RTL of
+(with place-5), flat-1 (with flat-2), route-1, signoff-1, eco-1, route-2, route-3, signoff-2, signoff-3. place-6 repeats place-5 on the RTL of
 flat-2. The logs of synth-1 and place-1 were not kept, so their figures can't be read again.
 synth-1 set ``MSHR_ENTRIES`` to 24 (19,433 cells against 24,924 at 32).
 place-1 placed the top on stand-in abstracts of the partitions, before their

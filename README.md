@@ -27,10 +27,18 @@ in two columns at the sides, the four tag SRAMs between them at the top, and
 the logic in the middle column down to the south edge, where the miss queue,
 fill bus and clock pins stand.
 
+![Routed miss partition](doc/images/ccu_miss_final.png)
+
+The routed miss partition (run route-3, `make pictures`): the waiting-warp
+register file and the two fill-buffer register files in a column on the
+west edge, the MSHRs and the L2 link's logic beside them.
+
 ## Status
 
 The design is not signed off as a whole. The bank partition `ccu_bank` is:
 `signoff` says SIGNOFF PASS on its final layout of route-3 (run signoff-2).
+The miss partition passes every check but hold at its input ports (run
+signoff-3).
 All three levels are synthesized, floorplanned,
 scan-inserted and placed. Both partitions are routed to GDS and have been
 through a whole `signoff` run (runs route-1 and signoff-1). Run route-3 built
@@ -65,7 +73,7 @@ the commit that adds the route-2 record, and run route-3 the flow of commit
 | Hit latency, no bank conflict | at most 11 cycles | 11 | function-4 |
 | Testbench | every run passes | 10 of 10 | function-4 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | mutants-4 |
-| Mutants caught in the partitions' own draws | 26 of 30, 14 of 20 | 28/30, 19/20 bank (signoff-2); 27/30, 17/20 miss (mutants-5) | signoff-2, mutants-5 |
+| Mutants caught in the partitions' own draws | 26 of 30, 14 of 20 | 28/30, 19/20 bank (signoff-2); 26/30, 17/20 miss (signoff-3) | signoff-2, signoff-3 |
 | Line and branch coverage | 90% each (from RTL freeze) | 100%, 100% | mutants-4 |
 | Placed setup WNS at SS, `ccu_bank` | no worse than -50 ps | +10.6 ps | place-6 |
 | Placed setup WNS at SS, `ccu_miss` | no worse than -50 ps | +33.7 ps | place-6 |
@@ -81,13 +89,13 @@ the commit that adds the route-2 record, and run route-3 the flow of commit
 | Scan chains | 24, four a level | 24 stitched, every flop on a chain, shift passes | place-6, scan-1 |
 | Control outputs after reset (four-state) | never unknown | 18 of 18 known | scan-1 |
 | SLVT share of cells | at most 25% | 11.0% bank, 14.5% miss, 10.6% top (placement) | place-6 |
-| Clock insertion delay in a partition, skew | at most 350 ps, 100 ps | 219 ps, 37 ps bank (flops, SS, route-3); 271 ps, 36 ps miss (route-1) | route-3, route-1 |
+| Clock insertion delay in a partition, skew | at most 350 ps, 100 ps | 219 ps, 37 ps bank; 243 ps, 57 ps miss (flops, SS) | route-3 |
 | Clock insertion delay at the top, skew | at most 595 ps, 100 ps | trial: registers 474 to 530 ps at placement, up to 701 ps at global route (missed); 792 ps, 436 ps on route-1 | route-3, route-1 |
 | Routed setup and hold, `ccu_bank` (extracted) | no negative slack | +5.3 ps setup, +4.4 ps hold (sign-off's own timing) | signoff-2 |
-| Routed setup and hold, `ccu_miss` (extracted) | no negative slack | -24.8 ps setup, hold met (flow's report, missed) | route-2 |
-| Detailed-route violations | 0 | 0 bank (route-3), 0 miss (route-2), top not routed | route-3, route-2 |
-| Static IR drop inside a partition | 0.5% a rail | within the limit on the bank (signoff-2); 1.21% miss before the grid change (signoff-1) | signoff-2, signoff-1 |
-| Sign-off at every level | SIGNOFF PASS | `ccu_bank` SIGNOFF PASS; `ccu_miss` and the top not passed | signoff-2 |
+| Routed setup and hold, `ccu_miss` (extracted) | no negative slack | +31.6 ps setup, -20.1 ps hold at FF on input ports (missed) | signoff-3 |
+| Detailed-route violations | 0 | 0 bank, 0 miss (sign-off's routing check), top not routed | signoff-2, signoff-3 |
+| Static IR drop inside a partition | 0.5% a rail | within the limit on the bank (signoff-2); 0.33% miss (signoff-3) | signoff-2, signoff-3 |
+| Sign-off at every level | SIGNOFF PASS | `ccu_bank` SIGNOFF PASS; `ccu_miss` FAIL on hold at its input ports only; top not run | signoff-2, signoff-3 |
 
 The die of place-6 is 389.232 x 187.11 um; with the partitions' origins on
 the top's tracks (route-1) it is 387.936 x 188.46 um, and with the banks'
@@ -142,16 +150,18 @@ placement results depend on them.
   (edge usage 65534 at one gcell) on the trial of route-3, with setup at
   -142.7 ps on the ordering loop into the miss partition; no detailed route,
   GDS or whole sign-off run of the top yet.
-- The partitions' ECO stage: see the rows of route-3 for what is left.
-- The miss partition's IR drop on the denser grid is not measured yet.
+- `ccu_miss` misses hold by 20.1 ps at FF and 11.1 ps at TT from the input
+  ports `miss_line[*]` into its intake registers (signoff-3), where the
+  flow's final report, with no typical corner and its own port constraints,
+  read +4.3 ps; the ECO stage has to repair against sign-off's port budgets
+  and the typical corner too. Its row of `runs/signoff.csv` waits for a
+  passing run.
 - Surviving partition mutants: bank 0 (the tag SRAM's enable held on, new in
   the draw of signoff-2; a test for it is open), bank 28 (a retry bit kept on a second miss)
   and miss 100 (a replay without its wait) need finer directed timing; miss
   23 is not understood. Bank 107 and miss 5, 6, 104 and 107 are argued
   equivalent at the ports, and miss 25 (round-robin restart after an idle
   cycle) rests on order that the specification leaves free.
-- The gate-level runs of the bank are to be repeated with the mended bench;
-  those of the miss partition pass (run gatesim-2).
 - One mutant of the top's draw survives (bit 7 of `l2_req_data` in idle
   cycles, where the word is undefined).
 - `make signoff` has not been run from a clean checkout in one piece; its
