@@ -49,14 +49,15 @@ nets that the repair leaves alone, and repairs hold to a small margin
 registers' tree at its leaves and moves the common delay of each clock
 gate's leaves ahead of the gate; on a trial this brought the registers
 within 56 ps of each other at placement, but the global route reads the
-south strip up to 170 ps later than the placement estimate, and the top has
-no detailed route or GDS yet. Every miss stands in `signoff/pending` with
+south strip's registers about 90 ps later than the placement estimate (701 ps
+at a spare flop), and the top has no detailed route or GDS yet. Every miss stands in `signoff/pending` with
 its figure.
 
 RTL freeze: the RTL of commit `868b8c2` (unchanged since) is frozen from the
 commit that adds this paragraph. The results of route-3 call for no RTL
-change: the top's misses come from its clock tree, and the bank's setup miss
-of route-2 from the ECO stage's margins. From here an RTL change needs a
+change: the top's misses come from its clock tree, the bank's setup miss of
+route-2 came from the ECO stage's margins, and the miss partition's hold miss
+at its input ports comes from the ports' constraints in the ECO stage. From here an RTL change needs a
 reason from a report, a review finding or a failing test, and the coverage
 check runs in CI. The die of the designed floorplan, 391.932 x 188.46 um
 (73,863 um2), is derived in the plan's die section.
@@ -64,8 +65,8 @@ check runs in CI. The die of the designed floorplan, 391.932 x 188.46 um
 Figures below come from commit `bc1acc0` unless the row says otherwise; runs
 route-1 and signoff-1 ran the back-end scripts of commit `868b8c2` on its
 placed databases, run route-2 and mutants-5 the RTL, bench and scripts of
-the commit that adds the route-2 record, and run route-3 the flow of commit
-`2328bab`. Each names the run that made it, as listed in `runs/`.
+the commit that adds the route-2 record, run route-3 the flow of commit
+`2328bab`, and runs signoff-2 and signoff-3 read route-3's layouts. Each names the run that made it, as listed in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -142,7 +143,7 @@ placement results depend on them.
 ## Open items
 
 - The top's clock tree: the leaves are balanced on placement estimates, and
-  the global route reads the south strip's registers up to 170 ps later
+  the global route reads the south strip's registers about 90 ps later
   (701 ps at a spare flop, 656 ps at the update registers). Balancing on
   global-route parasitics, and a tree of its own for the south strip and
   the channels from the trunk that passes under them, are next.
