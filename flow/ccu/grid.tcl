@@ -11,7 +11,11 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+# Two cuts a layer per stack: at the straps' full width (seven cuts) the
+# stacks' M3 to M6 pads blocked 14 M3 tracks under each strap, and 70 of the
+# 72 markers that the strips' detailed route could not clear on route-4 stood
+# at their edges, where cells under the straps reach their pins.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 # pdngen's default arrays break the V8 spacing rule
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
