@@ -45,9 +45,15 @@ $south_net setSigType CLOCK
 $south_root setLocation [dbu $root_x] [dbu $trunk_track_um]
 $south_root setPlacementStatus PLACED
 
+# The registers that start the ordering loop join it wherever they stand:
+# on route-4's second tree, five of them stood in the channel west of bank 1,
+# just above the strip, and hung on the latest leaf of the other tree (568 ps
+# at SS with placement parasitics, against 369 ps for the loop's branch), and
+# they were the loop's five worst paths at global route (-120.7 to -21.0 ps).
 set south_sinks 0
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && [lindex [[$iterm getInst] getLocation] 1] < $partition_bottom} {
+  if {[$iterm isInputSignal] && ([lindex [[$iterm getInst] getLocation] 1] < $partition_bottom
+      || [[$iterm getInst] getName] in $loop_names)} {
     $iterm disconnect
     $iterm connect $south_net
     incr south_sinks
@@ -328,7 +334,8 @@ proc main_mean {} {
       continue
     }
     set iterm [lindex [sta::sta_to_db_pin $pin] 0]
-    if {[lindex [[$iterm getInst] getLocation] 1] >= $::partition_bottom} {
+    if {[lindex [[$iterm getInst] getLocation] 1] >= $::partition_bottom
+        && [[$iterm getInst] getName] ni $::loop_names} {
       lappend times [arrival $pin]
     }
   }
@@ -680,6 +687,7 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
 # timing repair
+limit_partition_pin_slew
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 connect_supplies

@@ -26,6 +26,7 @@ connect_supplies
 # legalisation and repair
 detailed_placement
 estimate_parasitics -placement
+limit_partition_pin_slew
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement

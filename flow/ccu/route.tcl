@@ -25,6 +25,7 @@ proc repair_on_global_route {round} {
   estimate_parasitics -global_routing
   read_constraints
   set_propagated_clock [all_clocks]
+  limit_partition_pin_slew
   repair_design
   repair_timing -setup -setup_margin $::route_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $::hold_margin

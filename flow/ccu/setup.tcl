@@ -27,6 +27,18 @@ proc partition_latency {partition corner} {
   return [list $early $mean $late]
 }
 
+# slew at the partitions' pins
+# The partitions' timing views give their input pins no slew limit, so the
+# top's repair passed over them: on route-5's first global route, 519 of
+# them read over 320 ps at SS with placement parasitics, up to 1,001 ps on a
+# scan input that one BUFx24 drove across the die, and 914 ps on
+# u_bank3/scan_in[0], whose path then missed setup by 210 ps. The top's
+# repair holds them to the cells' own limit.
+set partition_pin_slew_ps 320
+proc limit_partition_pin_slew {} {
+  set_max_transition $::partition_pin_slew_ps [current_design]
+}
+
 # floorplan
 # The partitions stand in one row between the two strips, in data-flow order
 # along x. Both strip heights are derived in the plan from the wires that
