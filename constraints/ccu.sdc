@@ -52,8 +52,19 @@ set_case_analysis 0 [get_pins {u_miss/fill_mshr[5]}]
 # The tester side is given 300 ps in both modes. That still closes at the
 # functional period, because scan_in feeds live scan inputs even while
 # scan_en is 0, and the partitions' chains cross up to 400 um of the top.
-set scan_ports_in [get_ports scan_in*]
-set scan_ports_out [get_ports scan_out*]
+# The top's pclk registers form a chain of their own, the last of the top's
+# four, on scan_in[3] and scan_out[3]; those two are timed on pclk below.
+# The placement stage stops if that chain's flops are on another clock.
+set scan_names_in {}
+set scan_names_out {}
+for {set chain 0} {$chain < 24} {incr chain} {
+  if {$chain != 3} {
+    lappend scan_names_in "scan_in\[$chain\]"
+    lappend scan_names_out "scan_out\[$chain\]"
+  }
+}
+set scan_ports_in [get_ports $scan_names_in]
+set scan_ports_out [get_ports $scan_names_out]
 set_input_delay {*}$outside -max 300 $scan_ports_in
 set_input_delay {*}$outside -min 0 $scan_ports_in
 set_output_delay {*}$outside -max 300 $scan_ports_out
@@ -67,6 +78,10 @@ set_input_delay {*}$outside_apb -max 4000 $apb_in
 set_input_delay {*}$outside_apb -min 0 $apb_in
 set_output_delay {*}$outside_apb -max 4000 $apb_out
 set_output_delay {*}$outside_apb -min 0 $apb_out
+set_input_delay {*}$outside_apb -max 300 [get_ports {scan_in[3]}]
+set_input_delay {*}$outside_apb -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$outside_apb -max 300 [get_ports {scan_out[3]}]
+set_output_delay {*}$outside_apb -min 0 [get_ports {scan_out[3]}]
 
 # asynchronous resets
 # rst_n and presetn enter only the two-flop synchronizers of their own

@@ -77,16 +77,21 @@ $(foreach level,ccu_bank ccu_miss,$(eval $(call openroad_stage,$(level),floorpla
 $(foreach level,ccu_bank ccu_miss,$(eval $(call openroad_stage,$(level),place,build/$(level)/floorplan.odb)))
 $(foreach level,ccu_bank ccu_miss,$(eval $(call views_level,$(level))))
 
-# the top, on the partitions' views
-TOP_VIEWS := $(foreach level,ccu_bank ccu_miss,build/$(level)/views/$(level).lef \
-  build/$(level)/views/$(level)_slow.lib build/$(level)/views/$(level)_fast.lib \
-  build/$(level)/views/$(level)_typical.lib)
+# the top, on the routed partitions' views
+# The top's database keeps the abstract that its floorplan read. On route-5
+# that was the placed partitions' abstract, whose obstructions stop at the
+# core (2.16 um from the bank's edges) where the routed ones reach 0.23 um,
+# so the top routed over the partitions' edge wiring, and sign-off found the
+# two abstracts different and eight shorts in the layout.
+TOP_VIEWS := $(foreach level,ccu_bank ccu_miss,build/$(level)/views_final/$(level).lef \
+  build/$(level)/views_final/$(level)_slow.lib build/$(level)/views_final/$(level)_fast.lib \
+  build/$(level)/views_final/$(level)_typical.lib)
 
 build/ccu/floorplan.sha: build/ccu/synth.v $(TOP_VIEWS) $(FLOW_LIB) $(wildcard flow/ccu/*.tcl) $(SDC_ccu) flow-stamp
 	$(call stamp,$@,build/ccu/synth.v $(TOP_VIEWS) $(FLOW_LIB) flow/ccu/setup.tcl flow/ccu/floorplan.tcl flow/ccu/grid.tcl $(SDC_ccu) constraints/ccu.sdc,$(THREADS))
 
 build/ccu/floorplan.odb: build/ccu/floorplan.sha
-	LEVEL=ccu BUILD_DIR=build/ccu THREADS=$(THREADS) SDC=$(SDC_ccu) \
+	VIEWS=views_final LEVEL=ccu BUILD_DIR=build/ccu THREADS=$(THREADS) SDC=$(SDC_ccu) \
 	  openroad -no_init -exit flow/ccu/floorplan.tcl > build/ccu/floorplan.log 2>&1 \
 	  || { tail -20 build/ccu/floorplan.log; exit 1; }
 
@@ -94,7 +99,7 @@ build/ccu/place.sha: build/ccu/floorplan.odb $(FLOW_LIB) $(wildcard flow/ccu/*.t
 	$(call stamp,$@,build/ccu/floorplan.odb $(FLOW_LIB) flow/ccu/setup.tcl flow/ccu/place.tcl $(SDC_ccu) constraints/ccu.sdc,$(THREADS))
 
 build/ccu/place.odb: build/ccu/place.sha
-	LEVEL=ccu BUILD_DIR=build/ccu THREADS=$(THREADS) SDC=$(SDC_ccu) \
+	VIEWS=views_final LEVEL=ccu BUILD_DIR=build/ccu THREADS=$(THREADS) SDC=$(SDC_ccu) \
 	  openroad -no_init -exit flow/ccu/place.tcl > build/ccu/place.log 2>&1 \
 	  || { tail -20 build/ccu/place.log; exit 1; }
 	@head -3 build/ccu/reports/place.txt
@@ -107,7 +112,7 @@ build/ccu/global_route.sha: build/ccu/place.odb flow/ccu/global_route.tcl flow-s
 	$(call stamp,$@,build/ccu/place.odb flow/ccu/global_route.tcl,$(THREADS))
 
 build/ccu/global_route.odb: build/ccu/global_route.sha
-	LEVEL=ccu BUILD_DIR=build/ccu THREADS=$(THREADS) SDC=$(SDC_ccu) \
+	VIEWS=views_final LEVEL=ccu BUILD_DIR=build/ccu THREADS=$(THREADS) SDC=$(SDC_ccu) \
 	  openroad -no_init -exit flow/ccu/global_route.tcl > build/ccu/global_route.log 2>&1 \
 	  || { tail -20 build/ccu/global_route.log; exit 1; }
 	@head -3 build/ccu/reports/global_route.txt

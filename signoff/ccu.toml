@@ -1,5 +1,9 @@
 include = "signoff/ccu.limits.toml"
 design = "design.json"
+# The top's layout checks read the cells of all five partition copies as
+# well, about 113,000 against 13,000 to 22,000 in a partition, so each tool's
+# time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/ccu/synth.v"

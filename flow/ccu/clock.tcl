@@ -29,4 +29,7 @@ set leaf_window_ps 45.0
 set clock_leaf_last_buffer BUFx4_ASAP7_75t_$primary_vt
 
 # the update registers' lead on the other registers, for the ordering loop
-set ordering_loop_lead_ps 50.0
+# They take the update port's inputs, so sign-off holds them within 50 ps of
+# the mean of the port registers: a lead of 50 ps on placement estimates
+# read 57.8 ps on route-5's routed top (u_update.base_q[27]).
+set ordering_loop_lead_ps 35.0

@@ -39,8 +39,12 @@ foreach name $partition_row {
 set north_edge [snap [expr {$south_edge + $row_height}] $site_height]
 set die_width [snap [expr {$right + $side_margin_um}] [expr {2 * $site_width}]]
 set die_height [snap [expr {$north_edge + $north_strip_um}] $site_height]
+# The rows stop one row short of the south and north edges: with rows down
+# to the die's edge, the bottom VSS rail lay half outside it, pdngen dropped
+# its 74 via stacks (PDN-0195), and sign-off found the bottom row's filler,
+# tap and end cells (369 pins and shapes) cut off from VSS on route-5.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+  -core_area [list 0 $site_height $die_width [expr {$die_height - $site_height}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 puts [format "die %.3f x %.3f um, partition row %.3f to %.3f um" \
   $die_width $die_height $south_edge $north_edge]

@@ -21,6 +21,33 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 # spares
 set spares [insert_spares $spare_share $partition_halo_um]
 stitch_scan_chains $scan_chains
+
+# the top's scan inputs, and its pclk chain
+# The top's own chains are stitched after buffer_ports, so on route-5
+# scan_in[3] met its chain's first flop with no buffer between. Each of the
+# four gets a buffer at its port. The constraints time scan_in[3] and
+# scan_out[3] on pclk, so chain 3 must hold the pclk registers.
+set block [ord::get_db_block]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set outer [$port getNet]
+  set inner [odb::dbNet_create $block scan_in_${chain}_buffered]
+  foreach iterm [$outer getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block \
+    [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_vt] scan_in_buffer_$chain]
+  [$buffer findITerm A] connect $outer
+  [$buffer findITerm Y] connect $inner
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+set last [[[[$block findInst scan_out_buffer_3] findITerm A] getNet] getFirstOutput]
+if {[clock_source [$last getInst]] ne "pclk"} {
+  utl::error FLW 30 "scan chain 3 ends on [[$last getInst] getName], which pclk does not clock"
+}
 connect_supplies
 
 # legalisation and repair
