@@ -62,9 +62,10 @@ clean:
 	rm -rf build/*
 
 # layout pictures for the README, scaled down from the stage pictures
-pictures: build/ccu/place.odb build/ccu_bank/final.odb build/ccu_miss/final.odb
+pictures: build/ccu/place.odb build/ccu/final.odb build/ccu_bank/final.odb build/ccu_miss/final.odb
 	mkdir -p doc/images
 	magick build/ccu/place.png -resize 900x doc/images/ccu_place.png
+	magick build/ccu/final.png -resize 900x doc/images/ccu_final.png
 	magick build/ccu_bank/final.png -resize 500x doc/images/ccu_bank_final.png
 	magick build/ccu_miss/final.png -resize 500x doc/images/ccu_miss_final.png
 

@@ -89,6 +89,7 @@ set_output_delay {*}$outside_apb -min 0 [get_ports {scan_out[3]}]
 # the synchronizers keep their settling time, and drop the hold check,
 # which has no meaning for an asynchronous edge.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# no hold check on the asynchronous reset pins
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk crossings
@@ -97,7 +98,11 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # handshake holds stable for at least two destination cycles. Bound them to
 # one clk period, which keeps the skew between the bits of a word below the
 # synchronizer latency, and drop hold, which the handshake covers.
+# clk to pclk: acknowledge, read data and error into the APB slave
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# pclk to clk: request, address and write data into the bridge
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# no hold check from clk to pclk, which the handshake covers
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# no hold check from pclk to clk, which the handshake covers
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -641,7 +641,12 @@ between a mixed net and its registers), each stage measured again at the
 slow corner in the next round. The partitions' trunk then meets the mean of
 the balanced registers, which is the budget of the table above. On placement
 estimates the separate south tree lowers that mean from 487 ps to 423 ps and
-the latest register from 530 ps to 464 ps. SRAM clock pins join the register
+the latest register from 530 ps to 464 ps. The update registers that start
+the ordering loop into the miss partition form a branch of their own,
+wherever they stand, which arrives 35 ps ahead of the mean: they take the
+update port's inputs, so sign-off holds them within 50 ps of the port
+registers' mean, and a 50 ps lead on placement estimates read 57.8 ps on the
+routed top (signoff-7). SRAM clock pins join the register
 tree rather than a separate macro tree. The scheduler ports' clock is balanced
 to the same insertion outside the block. SLVT cells stay under 25% at each
 level.
@@ -681,6 +686,12 @@ each rail. The macro powers used for the analysis are 3 mW (``fakeram_256x64``),
 1.5 mW (``fakeram_32x46``), 2.5 mW (``fakeregfile_128x64``) and 2 mW
 (``fakeregfile_64x64``), all estimates. The strap pitches are set in the power
 grid script and confirmed by the IR check at each level.
+At the top, the rows stop one row inside the die's south and north edges,
+so that the rails there lie inside the die and get their via stacks, and the
+stacks from the M2 rails to the M7 straps have two cuts a layer, which keeps
+their M3 pads to 0.12 um under each strap. The top's first routed layout
+(route-5) dropped 3.34% on VDD at a bank (signoff-7), over the top's share;
+that grid is not yet reworked.
 
 Spare cells
 -----------

@@ -536,9 +536,86 @@ standard-cell area of the level, macros excluded.
      - 
      - 0
      - 
+   * - route-5
+     - 2026-12-23
+     - ``8c2d796``
+     - ``ccu``
+     - clock tree, on the final views of route-4
+     - -24.0
+     - -41.4
+     - +5.8
+     - 
+     - 
+     - 4,816.8
+   * - route-5
+     - 2026-12-23
+     - ``8c2d796``
+     - ``ccu``
+     - global route after two repairs
+     - -210.5
+     - -670.3
+     - +0.1
+     - 0
+     - 
+     - 4,895.3
+   * - route-5
+     - 2026-12-23
+     - ``8c2d796``
+     - ``ccu``
+     - detailed route (9 iterations) and final, the flow's report
+     - -92.1
+     - -846.8
+     - -2.2
+     - 
+     - 0
+     - 
+   * - route-5 trial
+     - 2026-12-23
+     - ``2100fb5``
+     - ``ccu``
+     - clock tree
+     - -20.6
+     - -38.5
+     - +6.0
+     - 
+     - 
+     - 4,947.2
+   * - route-5 trial
+     - 2026-12-23
+     - ``2100fb5``
+     - ``ccu``
+     - global route after two repairs
+     - -33.6
+     - -218.3
+     - 0.0
+     - 0
+     - 
+     - 5,058.6
+   * - signoff-7
+     - 2026-12-23
+     - ``8c2d796``
+     - ``ccu``
+     - sign-off, SIGNOFF FAIL
+     - -92.1
+     - 
+     - -2.2
+     - 
+     - 86 markers
+     - 4,717.9
+   * - flat-3
+     - 2026-12-23
+     - ``8c2d796``
+     - all levels, flat
+     - flat timing of route-5's final netlists
+     - -252.3
+     - -2,035.5
+     - -7.8
+     - 
+     - 
+     - 
 
 Records: function-1, mutants-1 (with mutants-2), place-2, place-3, place-4
-(with place-5), flat-1 (with flat-2), route-1, signoff-1, eco-1, route-2, route-3, signoff-2, signoff-3, route-4, signoff-4, signoff-5, signoff-6. place-6 repeats place-5 on the RTL of
+(with place-5), flat-1 (with flat-2), route-1, signoff-1, eco-1, route-2, route-3, signoff-2, signoff-3, route-4, signoff-4, signoff-5, signoff-6, route-5, signoff-7 (scan-2, targets-1 and flat-3 are in route-5's). place-6 repeats place-5 on the RTL of
 flat-2. The logs of synth-1 and place-1 were not kept, so their figures can't be read again.
 synth-1 set ``MSHR_ENTRIES`` to 24 (19,433 cells against 24,924 at 32).
 place-1 placed the top on stand-in abstracts of the partitions, before their

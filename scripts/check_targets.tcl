@@ -326,6 +326,12 @@ proc check_clock {} {
 proc load_level {} {
   global level corner db_file sdc_file
   set ::env(CORNER) $corner
+  # The top is laid out on the routed partitions' views. The placed ones
+  # give a partition's clock pin the load of all its flops (654 fF on
+  # route-5), which put 310 ps on the last trunk buffer.
+  if {![info exists ::env(VIEWS)]} {
+    set ::env(VIEWS) views_final
+  }
   uplevel #0 [list source flow/$level/setup.tcl]
   uplevel #0 [list source flow/lib/platform.tcl]
   if {![info exists ::partitions]} {

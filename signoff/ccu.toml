@@ -78,12 +78,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through a two-flop synchronizer of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take their scan input, so the reset pins reach them only through the unselected data input"
-
 # apb bridge, pclk to clk
 [[crossing]]
 scheme = "synchroniser"
@@ -117,10 +111,14 @@ module = "ccu_miss_entry"
 text = ["default: begin"]
 reason = "state is reset to FREE and loaded only from state_next, which every arm sets to one of the seven codes of state_t, so the unused code 3'd7 that the default arm catches never occurs"
 
+# The final netlist reads the constant bits of the L2 request word from the
+# miss partition, which ties them inside, so the top has no constant output
+# of its own. Its unread inputs are the ones the port definitions leave
+# unused.
 [[allow]]
-what = "constant_output"
-names = ["l2_req_data[39]", "l2_req_data[40]", "l2_req_data[41]", "l2_req_data[42]", "l2_req_data[43]", "l2_req_data[44]", "l2_req_data[45]", "l2_req_data[46]", "l2_req_data[47]", "l2_req_data[48]", "l2_req_data[49]", "l2_req_data[50]", "l2_req_data[51]", "l2_req_data[52]", "l2_req_data[53]", "l2_req_data[54]", "l2_req_data[55]", "l2_req_data[56]", "l2_req_data[57]", "l2_req_data[58]", "l2_req_data[59]", "l2_req_data[60]", "l2_req_data[61]", "l2_req_data[62]", "l2_req_data[63]"]
-reason = "the zero field of the L2 request word and bit 5 of the MSHR id, never set with 24 MSHRs, are constants in the miss partition"
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "upd_data[53]", "upd_data[54]", "upd_data[55]", "upd_data[56]", "upd_data[57]", "upd_data[58]", "upd_data[59]", "upd_data[60]", "upd_data[61]", "upd_data[62]", "upd_data[63]"]
+reason = "Ports and registers: apb_paddr bits [1:0] are ignored (APB), the registers take writes in bits [1:0] only (Register map: STATUS), and upd_data[63:53] are reserved (Update port)"
 
 # Bumps are 50 um apart on each rail, on the M9 straps (VDD every 25 um from
 # x = 8.2, VSS from x = 5.0), in a grid offset by half a pitch between the

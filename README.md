@@ -20,6 +20,12 @@ miss partition in one row, the north strip with the port registers and
 crossbars above it, and the south strip with the update intake and the fill
 bus below it.
 
+![Routed top level](doc/images/ccu_final.png)
+
+The routed top (run route-5, `make pictures`): the five
+partitions as their abstracts, the north strip's port registers and
+crossbars above them, the south strip below, and the straps over all.
+
 ![Routed bank partition](doc/images/ccu_bank_final.png)
 
 The routed bank partition (run route-4, `make pictures`): the four data SRAMs
@@ -38,22 +44,29 @@ west edge, the MSHRs and the L2 link's logic beside them.
 The design is not signed off as a whole. Both partitions are: `signoff`
 says SIGNOFF PASS on the final layouts of route-4 of the bank partition
 `ccu_bank` (run signoff-4) and of the miss partition `ccu_miss` (run
-signoff-6). All three levels are synthesized, floorplanned, scan-inserted
-and placed, and both partitions are routed to GDS. The top's clock tree and
-global route are built on the partitions' routed views (route-4); its first
-full detailed route came down to 72 markers but had not finished, so the top
-has no GDS or whole `signoff` run yet. Every miss stands in
-`signoff/pending` with its figure.
+signoff-6). The top is now routed to GDS as well (route-5): its detailed
+route ended with no violation after nine iterations in 1 h 36 min, where
+route-4's had stalled at 72 markers on the via stacks under the top's
+straps. Its first whole `signoff` run (signoff-7) says SIGNOFF FAIL: ten
+checks that were pending for want of a layout pass (equivalence, RTL
+equivalence, placement, antenna, power, corners, parasitics, SDC,
+constrained endpoints, levels), structure and crossings pass on the same
+layout with the configuration and constraints changed after it, and the
+rest fail by class, each in `signoff/pending` with its figure and in the
+record of signoff-7.
 
-Route-4 made the flow read the port budgets as sign-off does: the ECO and
-final stages now read the constraints again on the extracted parasitics, and
-the flow's report and sign-off agree on the miss partition to 0.1 ps. The
-top's south strip now has a clock tree of its own from the `clk` pin, which
-lowers the top's registers from 474 to 530 ps to 368 to 464 ps on placement
-estimates, and its update registers lead the others by 50 ps for the
-ordering loop. The miss partition's ECO stage keeps the nets ahead of its
-clock gates' enables out of the hold repair, which closed the setup miss
-that its hold buffers had opened (signoff-5).
+Route-5 changed the flow for the classes that signoff-7 found, and none of
+these changes has been run to a layout yet: the top is laid out on the
+routed partitions' abstracts (it kept the placed ones, whose obstructions
+stop 2.16 um short of the partitions' edges), its rows stop one row inside
+the die (the bottom row was cut off VSS, and the top row's supply stacks met
+the north pins), its scan inputs are buffered and its pclk chain is timed on
+pclk, each timing exception has its own reason, and the ordering loop's
+registers lead by 35 ps (50 ps read 57.8 ps from the port registers' mean,
+over the 50 ps limit). Before sign-off, a trial of the flow of `2100fb5`
+put the ordering loop's registers that stand in a channel on the loop's
+branch and held the partitions' pins to 320 ps of slew, and read -33.6 ps
+at global route, against -210.5 ps on route-5.
 
 RTL freeze: the RTL of commit `868b8c2` (unchanged since) is frozen from the
 commit that adds this paragraph. The results of route-3 and route-4 call for no
@@ -61,7 +74,11 @@ RTL change: the top's misses come from its clock tree and from the miss
 partition's pin timing, and the partitions' misses from the ECO stage's
 repair. From here an RTL change needs a
 reason from a report, a review finding or a failing test, and the coverage
-check runs in CI. The die of the designed floorplan, 391.932 x 188.46 um
+check runs in CI. Signoff-7 gives two such reasons, neither acted on yet,
+because any RTL change runs every level's synthesis and layout again: the
+bank's assertion that stops the synthesized top's bench runs, and the miss
+partition's tied request bits, which join four of the top's `l2_req_data`
+ports in LVS. The die of the designed floorplan, 391.932 x 188.46 um
 (73,863 um2), is derived in the plan's die section.
 
 Figures below come from commit `bc1acc0` unless the row says otherwise; runs
@@ -71,7 +88,7 @@ the commit that adds the route-2 record, run route-3 the flow of commit
 `2328bab`, runs signoff-2 and signoff-3 read route-3's layouts, run route-4
 the flow of commits `3d4cd71` (bank, and the miss partition read by
 signoff-5), `4e4315c` (the miss partition's last ECO stage) and `4f5f85e`
-(top), and runs signoff-4 to signoff-6 read route-4's partition layouts. Each names the run that made it, as listed in `runs/`.
+(top), and runs signoff-4 to signoff-6 read route-4's partition layouts. Run route-5 ran the flow of `8c2d796` on the top (its trial `2100fb5`), and signoff-7, scan-2, targets-1 and flat-3 read route-5's top with route-4's partitions. Each names the run that made it, as listed in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -87,22 +104,25 @@ signoff-5), `4e4315c` (the miss partition's last ECO stage) and `4f5f85e`
 | Placed setup WNS at SS, flat across the hierarchy | no worse than -50 ps | -42.0 ps | flat-2 |
 | Ordering loop, update register to in-range bit | met at SS | -41.2 ps flat, +4.6 ps at the top alone, +71.9 ps in the partition | flat-2, place-6 |
 | Top global-route overflow | 0 | 0 | place-6 |
-| Top setup and hold at global route, after repair (SS, FF) | no negative slack | -136.3 ps setup (into `u_miss/l2_fill_valid`), +0.9 ps hold, no overflow (missed) | route-4 |
+| Top setup and hold at global route, after repair (SS, FF) | no negative slack | -210.5 ps setup (into `u_bank3/scan_in[0]`), +0.1 ps hold, no overflow; trial of `2100fb5` -33.6 ps, 0.0 ps (missed) | route-5 |
+| Routed setup and hold, `ccu` (extracted) | no negative slack | -92.1 ps setup, -2.2 ps hold (sign-off's own timing; missed) | signoff-7 |
+| Routed setup and hold, flat across the hierarchy | no negative slack | -252.3 ps setup at SS, -7.8 ps hold at FF (missed) | flat-3 |
 | Utilization, banks | 52% | 53.3% | place-6 |
 | Utilization, miss partition | 54% | 54.5% | place-6 |
 | Channels between partitions | at most 12 um | 11.99 um | place-6 |
-| Spare cells, share of instances | at least 2% | 2.80% bank, 2.65% miss, 3.11% top | place-6 |
-| Spare cells, farthest point from a type | at most 20 um | 19.26 um bank, 15.50 um miss, 16.48 um top | place-6 |
-| Scan chains | 24, four a level | 24 stitched, every flop on a chain, shift passes | place-6, scan-1 |
-| Control outputs after reset (four-state) | never unknown | 18 of 18 known | scan-1 |
-| SLVT share of cells | at most 25% | 11.0% bank, 14.5% miss, 10.6% top (placement) | place-6 |
+| Spare cells, share of instances | at least 2% | 2.45% bank, 2.62% miss, 3.11% top (final) | targets-1 |
+| Spare cells, farthest point from a type | at most 20 um | 19.84 um bank, 16.72 um miss, 17.13 um top (final) | targets-1 |
+| Scan chains | 24, four a level | 24 stitched, every flop on a chain, shift passes on the final netlists | place-6, scan-2 |
+| Control outputs after reset (four-state) | never unknown | 18 of 18 known on the final netlists | scan-2 |
+| SLVT share of cells | at most 25% | 9.3% bank, 12.3% miss, 9.8% top (final) | targets-1 |
 | Clock insertion delay in a partition, skew | at most 350 ps, 100 ps | 218 ps, 37 ps bank; 243 ps, 57 ps miss (flops, SS) | route-4 |
-| Clock insertion delay at the top, skew | at most 595 ps, 100 ps | registers 368 to 464 ps at placement (SS, no derates), partitions' trunk within 14 ps of its target; not yet measured on a routed top | route-4 |
+| Clock insertion delay at the top, skew | at most 595 ps, 100 ps | 472.8 ps, 101.5 ps on the routed top (SS, no derates; skew missed by 1.5 ps, the ordering loop's 50 ps lead) | targets-1 |
 | Routed setup and hold, `ccu_bank` (extracted) | no negative slack | +1.7 ps setup, +4.1 ps hold (sign-off's own timing) | signoff-4 |
 | Routed setup and hold, `ccu_miss` (extracted) | no negative slack | +17.1 ps setup, +1.9 ps hold (sign-off's own timing) | signoff-6 |
-| Detailed-route violations | 0 | 0 bank, 0 miss (sign-off's routing check); top 72 after eleven iterations, route unfinished (missed) | signoff-4, signoff-6, route-4 |
+| Detailed-route violations | 0 | 0 bank, 0 miss (sign-off's routing check); top 0 in the router after nine iterations, 32 shorts of VSS to north pins in sign-off's check (missed) | signoff-4, signoff-6, route-5, signoff-7 |
 | Static IR drop inside a partition | 0.5% a rail | 0.34% bank, 0.33% miss | signoff-4, signoff-6 |
-| Sign-off at every level | SIGNOFF PASS | `ccu_bank` and `ccu_miss` SIGNOFF PASS; top not run | signoff-4, signoff-6 |
+| Static IR drop at the top, bumps 50 um apart | 2.0% a rail | VDD 3.34% at `u_bank2`; VSS not computed, the bottom row being cut off (missed) | signoff-7 |
+| Sign-off at every level | SIGNOFF PASS | `ccu_bank` and `ccu_miss` SIGNOFF PASS; top SIGNOFF FAIL (missed) | signoff-4, signoff-6, signoff-7 |
 
 The die of place-6 is 389.232 x 187.11 um; with the partitions' origins on
 the top's tracks (route-1) it is 387.936 x 188.46 um, and with the banks'
@@ -133,7 +153,7 @@ only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make test` | the CI run: bench, placement of `ccu_bank`, early sign-off of every level, floorplan check |
 | `make synth` | synthesis of every level into `build/LEVEL/synth.v` |
-| `make place` | floorplan and placement of both partitions, their views, and the top |
+| `make place` | floorplan and placement of every level; the top's follows the partitions' final views |
 | `make global_route-ccu` | global route of the placed top |
 | `make final-ccu_bank final-ccu_miss` | clock tree, routing, ECO stage, GDS and views of the partitions |
 | `make signoff` | every level to GDS, `signoff` on each and the project's own checks |
@@ -148,31 +168,36 @@ placement results depend on them.
 
 ## Open items
 
-- The top has no detailed route, GDS or whole `signoff` run yet. Its first
-  full detailed route (route-4, ten threads, 28 to 35 GB) came down from
-  25,900 markers after its first iteration to 72 after the eleventh, and
-  its stubborn-tile iterations take over 20 minutes each; it had not
-  finished when this list was written.
-- The top's timing at global route (route-4): setup -136.3 ps into
-  `u_miss/l2_fill_valid` and -121.0 ps on the ordering loop into
-  `u_miss/upd_length[7]`, read on the miss partition's views from before
-  its last ECO stage, whose hold buffers had made both pins slower. Its
-  clock tree and global route have to run again on the miss partition's
-  final views.
-- The clock figures of the top (insertion, skew) are from placement
-  estimates; the global route read the registers 35 to 50 ps later on
-  route-3's trial, which the 595 ps limit still covers at 464 ps.
+- The top is not signed off (signoff-7). Open by class, each in
+  `signoff/pending` with its figure: the abstracts the top was laid out on
+  (macros, and with them LVS and routing shorts), the bottom row cut off VSS
+  and the north rail against the pins (grid, routing, layout rules), IR drop
+  (VDD 3.34% against 2.0%), n-wells without a tap in LVS, setup and hold,
+  clock-pin slew at TT (88.5 ps against 60) and port-register spread (57.8
+  ps against 50), slew on 119 of the top's pins, and the synthesized top's
+  bench runs. The flow's changes for the first four and for the spread are
+  landed but not yet run to a layout; the IR drop, the wells, the clock-pin
+  slew and the pins' slew are not yet diagnosed.
+- The synthesized top's bench runs stop on the bank's assertion
+  `ccu_bank.sv:432` (a fill's line belongs to the bank) at 2 ns, while the
+  routed netlist's runs pass; the likely cause, a guard that sees only the
+  bank's resets while the top starts from random state, is not confirmed.
+- The miss partition ties its constant request bits to one net, which joins
+  `l2_req_data[39]` to `[42]` at the top in LVS; the fix touches the RTL or
+  the partition's layout.
+- Flat timing of the routed levels (flat-3): -252.3 ps setup from
+  `scan_in[16]` (the unbuffered partition pin of route-5), the ordering loop
+  -78.2 ps, hold -7.8 ps at FF; the top alone reads -92.1 ps.
 - Surviving partition mutants: bank 28 and 107, miss 5, 6, 25, 100, 104 and
   107 (signoff-4, signoff-6). Each is argued equivalent at the ports or to
   change only an order or a replay time that the specification leaves free
   (see the records of signoff-4 and signoff-5); none has a test that
   catches it.
 - One mutant of the top's draw survives (bit 7 of `l2_req_data` in idle
-  cycles, where the word is undefined).
-- The miss partition's last ECO and final databases were made in a separate
-  build folder by the committed flow at its pinned thread count and copied
-  in with their stamps (route-4); the bank's ECO stamp changed with the
-  stage's new options, which it does not set, so its next build repeats the
-  stage.
-- `make signoff` has not been run from a clean checkout in one piece; its
-  parts ran as route-3 and route-4.
+  cycles, where the word is undefined; signoff-7).
+- The bank's ECO stamp was written anew over route-4's database, since the
+  stage's new options are the miss partition's alone (route-5). A rebuild
+  from a clean checkout matched route-4's databases byte for byte up to the
+  partitions' global routes (the miss partition's placed database aside,
+  whose clock-tree database matched) and was stopped there to free memory for the
+  top; `make signoff` has not been run from a clean checkout in one piece.
