@@ -591,6 +591,39 @@ standard-cell area of the level, macros excluded.
      - 0
      - 
      - 5,058.6
+   * - route-5 trial
+     - 2026-12-23
+     - ``2100fb5``
+     - ``ccu``
+     - detailed route (9 iterations), final; sign-off's timing
+     - -50.4
+     - -244.1
+     - -3.9
+     - 
+     - 0
+     - 
+   * - route-5 trial 2
+     - 2026-12-23
+     - ``0f24afb``
+     - ``ccu``
+     - clock tree
+     - +0.5
+     - 0
+     - +5.8
+     - 
+     - 
+     - 4,993.7
+   * - route-5 trial 2
+     - 2026-12-23
+     - ``0f24afb``
+     - ``ccu``
+     - global route after two repairs
+     - -15.1
+     - -71.9
+     - +2.3
+     - 0
+     - 
+     - 5,082.5
    * - signoff-7
      - 2026-12-23
      - ``8c2d796``

@@ -116,6 +116,40 @@ views of route-4): SS setup -92.1 ps, TNS -846.8 ps, hold +9.8 ps; FF setup
 response-valid output into the enable of a response-crossbar clock gate;
 ``u_bank3/scan_in[0]`` reads -64.8 ps and the ordering loop -49.6 ps.
 
+A second trial
+--------------
+
+A second trial ran the flow of ``0f24afb`` from the floorplan to the global
+route: the top laid out on the routed partitions' abstracts, rows one row
+inside the die, scan inputs buffered, the pclk chain timed on pclk, and the
+ordering loop's lead at 35 ps. Its floorplan had no PDN-0195, and the
+partitions' obstructions in its database reach 0.23 um from their edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, SS, the flow's reports
+     - second trial (``0f24afb``)
+   * - placement: setup WNS, hold WNS, instances, area
+     - +7.2 ps, -15.5 ps, 33,889, 4,564.8 um2
+   * - clock tree: setup WNS, hold WNS, the ordering loop
+     - +0.5 ps, +5.8 ps, +13.6 ps
+   * - clock tree: registers' mean, the partitions' trunk target
+     - 459.6 ps
+   * - global route: setup WNS, TNS, hold WNS
+     - -15.1 ps, -71.9 ps, +2.3 ps
+   * - global route: the ordering loop
+     - +8.5 ps
+   * - global route: instances, standard-cell area
+     - 39,092, 5,082.5 um2
+
+The second repair round on its global route ended at +9.5 ps, and the last
+route, which has no repair after it, left -15.1 ps on a response-crossbar
+gate's enable, two response-crossbar registers (-12.8 and -11.2 ps) and
+``u_bank3/scan_in[3]`` (-6.4 ps). The comments added to the exceptions
+afterwards change no constraint. Its detailed route was started from this
+global route at the end of the session.
+
 The project's own checks on the routed top
 ------------------------------------------
 
@@ -139,3 +173,32 @@ On route-5's final netlists and parasitics of all three levels:
   from a bank's response output into a response-crossbar gate, and the
   ordering loop at -78.2 ps; hold -1.1 ps at SS and -7.8 ps at FF in
   functional mode, -3.5 ps at FF in shift mode; shift setup +459.5 ps.
+
+The trial's detailed route
+--------------------------
+
+The trial of ``2100fb5`` was routed as well, at ten threads from its
+global route above, while signoff-7 ran beside it, and ended clean after
+nine iterations in 1 h 36 min (peak 30.3 GB)::
+
+   iteration   0       1      2      3     4    5 to 8
+   markers     20,775  4,620  3,529  229   13   2, 1, 1, 0
+
+Its final stage reads SS setup -50.4 ps (TNS -244.1 ps), hold +3.9 ps; FF
+hold -3.9 ps (TNS -5.8 ps), against -92.1 ps and -2.2 ps on route-5. The
+worst paths end at the replay scheduler's ``warp_q`` registers (-50.4 to
+-4.8 ps) and at the response crossbar's and the ports' clock-gate enables
+(-37.8 to -5.8 ps); the ordering loop reads -6.3 ps. Its layout keeps the
+placed partitions' abstracts and the rows down to the die's edges, as
+route-5's does, so only its timing was read by sign-off (below).
+
+``signoff run --only timing -j 4`` on the trial's layout, through a copy of
+the top's configuration that names the trial's database and GDS, with the
+constraints of the commit that adds this record, ended SIGNOFF FAIL
+(partial): setup -50.4 ps at SS (12 of 14,632 endpoints, TNS -244.1 ps),
+as in the flow's own report; hold -3.9 ps at FF (4 endpoints); 44 pins over
+320 ps of slew at SS (worst 359 ps, against 119 pins and 412 ps on
+signoff-7) and ``scan_in[3]`` unbuffered; port registers up to 51.5 ps
+from their mean (at most 50, the ordering loop's 50 ps lead of that flow)
+and clock pins up to 74.7 ps of slew at TT (at most 60, 103 pins);
+parasitics, corners, exceptions, constrained endpoints and SDC passed.

@@ -66,7 +66,10 @@ registers lead by 35 ps (50 ps read 57.8 ps from the port registers' mean,
 over the 50 ps limit). Before sign-off, a trial of the flow of `2100fb5`
 put the ordering loop's registers that stand in a channel on the loop's
 branch and held the partitions' pins to 320 ps of slew, and read -33.6 ps
-at global route, against -210.5 ps on route-5.
+at global route, against -210.5 ps on route-5, and -50.4 ps once routed
+(the flow's report), against -92.1 ps. A second trial of `0f24afb`, with all
+of the above, read -15.1 ps at its global route (hold +2.3 ps, the ordering
+loop +8.5 ps); its detailed route was started at the end of the session.
 
 RTL freeze: the RTL of commit `868b8c2` (unchanged since) is frozen from the
 commit that adds this paragraph. The results of route-3 and route-4 call for no
@@ -104,8 +107,8 @@ signoff-5), `4e4315c` (the miss partition's last ECO stage) and `4f5f85e`
 | Placed setup WNS at SS, flat across the hierarchy | no worse than -50 ps | -42.0 ps | flat-2 |
 | Ordering loop, update register to in-range bit | met at SS | -41.2 ps flat, +4.6 ps at the top alone, +71.9 ps in the partition | flat-2, place-6 |
 | Top global-route overflow | 0 | 0 | place-6 |
-| Top setup and hold at global route, after repair (SS, FF) | no negative slack | -210.5 ps setup (into `u_bank3/scan_in[0]`), +0.1 ps hold, no overflow; trial of `2100fb5` -33.6 ps, 0.0 ps (missed) | route-5 |
-| Routed setup and hold, `ccu` (extracted) | no negative slack | -92.1 ps setup, -2.2 ps hold (sign-off's own timing; missed) | signoff-7 |
+| Top setup and hold at global route, after repair (SS, FF) | no negative slack | -210.5 ps setup (into `u_bank3/scan_in[0]`), +0.1 ps hold, no overflow; trial of `2100fb5` -33.6 ps, 0.0 ps; second trial of `0f24afb` -15.1 ps, +2.3 ps (missed) | route-5 |
+| Routed setup and hold, `ccu` (extracted) | no negative slack | -92.1 ps setup, -2.2 ps hold (sign-off's own timing); trial of `2100fb5` -50.4 ps, -3.9 ps (missed) | signoff-7, route-5 |
 | Routed setup and hold, flat across the hierarchy | no negative slack | -252.3 ps setup at SS, -7.8 ps hold at FF (missed) | flat-3 |
 | Utilization, banks | 52% | 53.3% | place-6 |
 | Utilization, miss partition | 54% | 54.5% | place-6 |
