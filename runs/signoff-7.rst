@@ -99,7 +99,14 @@ What failed, by class, with its diagnosis
    * - ir
      - VDD 3.34% (23.4 mV, at most 2%) at ``u_bank2`` (273.9, 69.7 um),
        with the 32 bump points of each rail
-     - Not yet diagnosed; the partitions' own drop is 0.34%.
+     - From sign-off's node voltages: the worst node of each region is
+       the partition's own node at its centre (bank 0 and bank 2 3.34%,
+       bank 1 3.21%, bank 3 2.80%, miss 2.12%), and the strips' cells
+       already drop 1.87% (north) and 2.11% (south). The top draws 228 mW
+       on 0.074 mm2, about 3.1 W/mm2, each bank 45.5 mW through its M6
+       pins, fed from one point a bump on the M9 straps; so the top's mesh
+       (M7 0.544 um at 5.4 um, M8 and M9 1.6 um at 10.8 and 25 um) is too
+       thin for the current. Not yet changed.
    * - lvs
      - 1,076 n-wells that reach no tap, the first listed at x = 200.61 um
        inside the miss partition's outline; 8 shorts, among them

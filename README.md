@@ -179,8 +179,10 @@ placement results depend on them.
   clock-pin slew at TT (88.5 ps against 60) and port-register spread (57.8
   ps against 50), slew on 119 of the top's pins, and the synthesized top's
   bench runs. The flow's changes for the first four and for the spread are
-  landed but not yet run to a layout; the IR drop, the wells, the clock-pin
-  slew and the pins' slew are not yet diagnosed.
+  landed but not yet run to a layout. The IR drop comes from the top's mesh
+  (the strips' cells already drop 2.1% at about 3.1 W/mm2, the banks' own
+  nodes 3.3%); the wells, the clock-pin slew and the pins' slew are not yet
+  diagnosed.
 - The synthesized top's bench runs stop on the bank's assertion
   `ccu_bank.sv:432` (a fill's line belongs to the bank) at 2 ns, while the
   routed netlist's runs pass; the likely cause, a guard that sees only the
