@@ -78,8 +78,13 @@ What failed, by class, with its diagnosis
      - 119 pins over 320 ps of slew at SS (worst 412 ps); ``scan_in[3]``
        meets logic with no buffer
      - The top's chains are stitched after the ports are buffered; each of
-       the top's four scan inputs now gets a buffer at its port. The slew
-       misses are not yet diagnosed.
+       the top's four scan inputs now gets a buffer at its port. On the
+       trial's layout (44 pins over, worst 359 ps) the worst pins are of
+       two kinds: single nets from the south strip up a channel to the
+       north strip, about 106 um, driven by an ``OA211x2``; and a net of
+       100 loads on one ``BUFx10`` in the north strip (``net7560``), which
+       no fanout limit splits. The top has no repair on its routed wires
+       (no ECO stage); not yet changed.
    * - clocks
      - port registers up to 57.8 ps from their mean at SS (at most 50 ps;
        ``u_update.base_q[27]``); clock-pin slew up to 88.5 ps at TT (at
@@ -87,8 +92,10 @@ What failed, by class, with its diagnosis
      - The ordering loop's lead of 50 ps on placement estimates read 57.8
        ps; the lead is now 35 ps. The slow clock pins, such as
        ``gen_port[3].u_port.port_data[59]``, hang on a BUFx12 leaf with 8
-       registers behind a port's clock gate, so the leaf's wire is long;
-       not yet changed.
+       registers behind a port's clock gate, so the leaf's wire is long; on
+       the trial's layout the worst, ``gen_port[3].u_port.buffer0[27]``
+       (74.7 ps), sits on a BUFx12 leaf of 14 registers spread over 44 by
+       16 um, about the tree's cluster diameter of 40 um. Not yet changed.
    * - slack
      - setup -92.1 ps at SS, 38 of 14,632 endpoints, worst a bank's
        response output into a response-crossbar clock gate's enable; hold

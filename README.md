@@ -181,8 +181,11 @@ placement results depend on them.
   bench runs. The flow's changes for the first four and for the spread are
   landed but not yet run to a layout. The IR drop comes from the top's mesh
   (the strips' cells already drop 2.1% at about 3.1 W/mm2, the banks' own
-  nodes 3.3%); the wells, the clock-pin slew and the pins' slew are not yet
-  diagnosed.
+  nodes 3.3%); the slow clock pins sit on leaves of the ports' gated clocks
+  that span up to 44 um, about the tree's 40 um cluster diameter; the
+  slowest data pins are on 106 um nets from the south strip up a channel,
+  driven by small gates, and on a net of 100 loads, with no repair on the
+  top's routed wires; the wells are not yet diagnosed.
 - The synthesized top's bench runs stop on the bank's assertion
   `ccu_bank.sv:432` (a fill's line belongs to the bank) at 2 ns, while the
   routed netlist's runs pass; the likely cause, a guard that sees only the
