@@ -134,7 +134,8 @@ instances with taps, spares and repair buffers. The top alone reads its
 partitions through views written from their placed databases, whose clock
 pins carry the delay of a clock net without a tree, so its own slack on paths
 out of the partitions is optimistic; the flat figure is the one held to the
-target.
+target. From `0f24afb` on, the top's floorplan and placement read the routed
+partitions' views instead.
 
 Cell counts at the first synthesis of each level (`make synth`):
 
