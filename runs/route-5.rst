@@ -147,8 +147,24 @@ The second repair round on its global route ended at +9.5 ps, and the last
 route, which has no repair after it, left -15.1 ps on a response-crossbar
 gate's enable, two response-crossbar registers (-12.8 and -11.2 ps) and
 ``u_bank3/scan_in[3]`` (-6.4 ps). The comments added to the exceptions
-afterwards change no constraint. Its detailed route was started from this
-global route at the end of the session.
+afterwards change no constraint.
+
+Its detailed route (ten threads, while signoff-7's checks and a rebuild of
+the partitions ran beside it) ended clean after nine iterations in
+1 h 33 min (peak 29.8 GB)::
+
+   iteration   0       1      2      3     4    5 to 8
+   markers     20,770  4,708  3,765  269   32   4, 4, 4, 0
+
+Its final stage reads SS setup -57.1 ps with TNS -1,890.3 ps and hold
+-19.9 ps; FF hold -6.1 ps (TNS -22.5 ps): worse than its global route
+(-15.1 ps), where route-5's first trial gained 17 ps from its global route
+to its routed layout. The worst setup paths end at a response-crossbar
+gate's enable (-57.1 ps), port 3's request registers (``buffer0[0]`` and
+``head[0]``, -49 ps), response-crossbar and request-crossbar registers
+(-40 to -32 ps); the worst hold is a scan input,
+``u_fill_stage.done_mshr_q[10]/SI`` (-19.9 ps at SS). The top has no repair
+after its detailed route.
 
 The project's own checks on the routed top
 ------------------------------------------
@@ -202,3 +218,21 @@ signoff-7) and ``scan_in[3]`` unbuffered; port registers up to 51.5 ps
 from their mean (at most 50, the ordering loop's 50 ps lead of that flow)
 and clock pins up to 74.7 ps of slew at TT (at most 60, 103 pins);
 parasitics, corners, exceptions, constrained endpoints and SDC passed.
+
+``signoff run --only timing,macros,grid,routing,ir,lvs -j 5`` on the second
+trial's layout (a copy of the top's configuration naming its database and
+GDS, the constraints of ``ebbc4d9``) ended SIGNOFF FAIL (partial):
+
+- passed: macros (the abstracts now agree), grid (VSS in one piece),
+  routing (no short), parasitics, corners, constrained endpoints,
+  exceptions, SDC; the unbuffered scan input is gone from electrical;
+- lvs: 1 short left, the miss partition's tied ``l2_req_data[39]`` to
+  ``[42]``, and the same 1,076 n-wells without a tap as on signoff-7;
+- ir: VDD 3.55% at ``u_bank2``, VSS 3.89% at ``u_bank3`` (at most 2%);
+- slack: setup -57.1 ps at SS (119 endpoints, TNS -1.89 ns), hold -19.9 ps
+  at SS and -6.1 ps at FF, both on scan inputs fed by spare flops;
+- clocks: one port register 51.9 ps late from the mean
+  (``u_update.slot_q[0]``; the loop's lead no longer shows), clock-pin slew
+  91.8 ps at TT (109 pins);
+- electrical: 15 pins over 320 ps at SS, worst the update registers' scan
+  enable and scan inputs (411 ps).

@@ -55,8 +55,8 @@ layout with the configuration and constraints changed after it, and the
 rest fail by class, each in `signoff/pending` with its figure and in the
 record of signoff-7.
 
-Route-5 changed the flow for the classes that signoff-7 found, and none of
-these changes has been run to a layout yet: the top is laid out on the
+Route-5 changed the flow for the classes that signoff-7 found, and only a
+trial has run them to a layout so far: the top is laid out on the
 routed partitions' abstracts (it kept the placed ones, whose obstructions
 stop 2.16 um short of the partitions' edges), its rows stop one row inside
 the die (the bottom row was cut off VSS, and the top row's supply stacks met
@@ -69,7 +69,11 @@ branch and held the partitions' pins to 320 ps of slew, and read -33.6 ps
 at global route, against -210.5 ps on route-5, and -50.4 ps once routed
 (the flow's report), against -92.1 ps. A second trial of `0f24afb`, with all
 of the above, read -15.1 ps at its global route (hold +2.3 ps, the ordering
-loop +8.5 ps); its detailed route was started at the end of the session.
+loop +8.5 ps). Routed (clean, nine iterations), it passes sign-off's
+macros, grid and routing checks, and LVS keeps one short (the miss
+partition's tied request bits) and the wells; its setup is worse than at
+global route (-57.1 ps, hold -19.9 ps on scan inputs), and the IR drop is
+3.55% on VDD and 3.89% on VSS (route-5).
 
 RTL freeze: the RTL of commit `868b8c2` (unchanged since) is frozen from the
 commit that adds this paragraph. The results of route-3 and route-4 call for no
@@ -179,8 +183,9 @@ placement results depend on them.
   (VDD 3.34% against 2.0%), n-wells without a tap in LVS, setup and hold,
   clock-pin slew at TT (88.5 ps against 60) and port-register spread (57.8
   ps against 50), slew on 119 of the top's pins, and the synthesized top's
-  bench runs. The flow's changes for the first four and for the spread are
-  landed but not yet run to a layout. The IR drop comes from the top's mesh
+  bench runs. The flow's changes for the first two classes hold on the
+  second trial's layout (route-5), which still misses setup (-57.1 ps), hold
+  (-19.9 ps), IR drop and clock-pin slew. The IR drop comes from the top's mesh
   (the strips' cells already drop 2.1% at about 3.1 W/mm2, the banks' own
   nodes 3.3%); the slow clock pins sit on leaves of the ports' gated clocks
   that span up to 44 um, about the tree's 40 um cluster diameter; the
