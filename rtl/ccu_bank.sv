@@ -419,8 +419,10 @@ module ccu_bank (
   assign fill_done = done_pulse && !output_reset;
 
   // invariants
-  // Gate-level runs start from random state, so the invariants are checked
-  // only once a reset has been seen.
+  // Gate-level runs start from random state, and until the first reset
+  // arrives the top's reset registers can give the bank a low reset_n that
+  // no reset caused, so the invariants wait for three cycles of reset_n high
+  // after a reset.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -428,11 +430,16 @@ module ccu_bank (
       reset_seen <= 1'b1;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen) !(req_valid && slot_grant));
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen) !fill_valid || fill_line[1:0] == bank_number);
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen) !(upd_valid && sweep_busy));
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen) !(staged && (grant_fill_first || grant_fill_second)));
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen) !stage5_request || (valid_match & (valid_match - 4'd1)) == 4'd0);
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen) !((stage5_fill_first || stage5_fill_second) && stage6_sweep));
+  property invariant(condition);
+    @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
+      $past(reset_n) && $past(reset_n, 2) && $past(reset_n, 3) |-> condition;
+  endproperty
+
+  assert property (invariant(!(req_valid && slot_grant)));
+  assert property (invariant(!fill_valid || fill_line[1:0] == bank_number));
+  assert property (invariant(!(upd_valid && sweep_busy)));
+  assert property (invariant(!(staged && (grant_fill_first || grant_fill_second))));
+  assert property (invariant(!stage5_request || (valid_match & (valid_match - 4'd1)) == 4'd0));
+  assert property (invariant(!((stage5_fill_first || stage5_fill_second) && stage6_sweep)));
 
 endmodule
