@@ -632,8 +632,11 @@ The tree builder alone spreads the top's registers over 160 to 170 ps: the
 north-strip sinks, and the south strip hangs on long branches around the
 partitions. The south strip's registers therefore get a tree of their own
 from a buffer beside the ``clk`` pin, split by halves along the strip down
-to leaves of at most 20 sinks, and the strip's clock gate gets the same kind
-of tree below it. Each of these branches is delayed as a whole to the mean
+to leaves of at most 20 sinks within 20 um, and the strip's clock gate gets
+the same kind of tree below it. No leaf of the top spans more than 20 um,
+in the builder's clusters or in the flow's own leaves, because the routed
+leaves run partly on M2 to M4, whose resistance sets the slew: leaves 40 um
+across reached 88 ps at TT against the 60 ps limit (route-5 trial 2). Each of these branches is delayed as a whole to the mean
 of the other registers, at its root or ahead of the gate. The flow then
 balances every leaf: a leaf net whose registers arrive, on average, more
 than 45 ps before the latest leaf gets delay stages ahead of its driver (or
@@ -689,9 +692,18 @@ grid script and confirmed by the IR check at each level.
 At the top, the rows stop one row inside the die's south and north edges,
 so that the rails there lie inside the die and get their via stacks, and the
 stacks from the M2 rails to the M7 straps have two cuts a layer, which keeps
-their M3 pads to 0.12 um under each strap. The top's first routed layout
-(route-5) dropped 3.34% on VDD at a bank (signoff-7), over the top's share;
-that grid is not yet reworked.
+their M3 pads to 0.12 um under each strap.
+
+The top draws about 230 mW, so each bump point feeds about 10 mA. The
+kit's M7 to M9 have 0.4 ohm a square, and the current spreads from a point,
+so the drop grows with the mesh's sheet resistance and only slowly with the
+bump pitch. The first top mesh (M7 at 5.4 um, M8 at 10.8 um, M9 at 25 um,
+straps of 0.544 and 1.6 um) spread each rail at about 2.6 ohm a square, and
+dropped 3.34% on VDD at a bank (signoff-7) and 2.1% in the strips. The top
+routes no signal above M7, so M8 and M9 carry straps of 1.4 um every 5 um
+for each rail (the kit draws them at most 2 um wide, with 1 um between wide
+edges), about 1.3 ohm a square in each direction. The bump points sit on
+those straps, 50 um apart for each rail.
 
 Spare cells
 -----------

@@ -162,15 +162,26 @@ build/ccu/route.odb: build/ccu/route.sha
 	  || { tail -20 build/ccu/route.log; exit 1; }
 	@tail -1 build/ccu/reports/route.txt
 
-build/ccu/final.sha: build/ccu/route.odb flow/lib/run_final.tcl flow-stamp
-	$(call stamp,$@,build/ccu/route.odb flow/lib/run_final.tcl build/ccu_bank/final.gds build/ccu_miss/final.gds,$(THREADS))
+# repair on the extracted wires, and a route of the nets that it changed
+build/ccu/eco.sha: build/ccu/route.odb flow/ccu/eco.tcl flow-stamp
+	$(call stamp,$@,build/ccu/route.odb $(FINAL_VIEWS) $(FLOW_LIB) flow/ccu/eco.tcl flow/ccu/setup.tcl $(SDC_ccu) constraints/ccu.sdc,$(ccu_route_THREADS))
+
+build/ccu/eco.odb: build/ccu/eco.sha
+	VIEWS=views_final LEVEL=ccu BUILD_DIR=build/ccu THREADS=$(ccu_route_THREADS) SDC=$(SDC_ccu) \
+	  openroad -no_init -exit flow/ccu/eco.tcl > build/ccu/eco.log 2>&1 \
+	  || { tail -20 build/ccu/eco.log; exit 1; }
+	@cat build/ccu/reports/eco.txt
+
+build/ccu/final.sha: build/ccu/eco.odb flow/lib/run_final.tcl flow-stamp
+	$(call stamp,$@,build/ccu/eco.odb flow/lib/run_final.tcl build/ccu_bank/final.gds build/ccu_miss/final.gds,$(THREADS))
 
 build/ccu/final.odb: build/ccu/final.sha
-	FINAL_FROM=route VIEWS=views_final LEVEL=ccu BUILD_DIR=build/ccu THREADS=$(THREADS) SDC=$(SDC_ccu) \
+	FINAL_FROM=eco VIEWS=views_final LEVEL=ccu BUILD_DIR=build/ccu THREADS=$(THREADS) SDC=$(SDC_ccu) \
 	  openroad -no_init -exit flow/lib/run_final.tcl > build/ccu/final.log 2>&1 \
 	  || { tail -20 build/ccu/final.log; exit 1; }
 	@head -2 build/ccu/reports/final.txt
 
-.PHONY: route-ccu final-ccu
+.PHONY: route-ccu eco-ccu final-ccu
 route-ccu: build/ccu/route.odb
+eco-ccu: build/ccu/eco.odb
 final-ccu: build/ccu/final.odb

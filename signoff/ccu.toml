@@ -120,10 +120,10 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "upd_data[53]", "upd_data[54]", "upd_data[55]", "upd_data[56]", "upd_data[57]", "upd_data[58]", "upd_data[59]", "upd_data[60]", "upd_data[61]", "upd_data[62]", "upd_data[63]"]
 reason = "Ports and registers: apb_paddr bits [1:0] are ignored (APB), the registers take writes in bits [1:0] only (Register map: STATUS), and upd_data[63:53] are reserved (Update port)"
 
-# Bumps are 50 um apart on each rail, on the M9 straps (VDD every 25 um from
-# x = 8.2, VSS from x = 5.0), in a grid offset by half a pitch between the
+# Bumps are 50 um apart on each rail, on the M9 straps (VDD every 5 um from
+# x = 2.5, VSS from x = 5.0), in a grid offset by half a pitch between the
 # rails, over the whole 391.932 x 188.46 um die.
 [power]
 workload = "test=workload"
-sources.VDD = [["M9", 8.2, 25.0], ["M9", 8.2, 75.0], ["M9", 8.2, 125.0], ["M9", 8.2, 175.0], ["M9", 58.2, 25.0], ["M9", 58.2, 75.0], ["M9", 58.2, 125.0], ["M9", 58.2, 175.0], ["M9", 108.2, 25.0], ["M9", 108.2, 75.0], ["M9", 108.2, 125.0], ["M9", 108.2, 175.0], ["M9", 158.2, 25.0], ["M9", 158.2, 75.0], ["M9", 158.2, 125.0], ["M9", 158.2, 175.0], ["M9", 208.2, 25.0], ["M9", 208.2, 75.0], ["M9", 208.2, 125.0], ["M9", 208.2, 175.0], ["M9", 258.2, 25.0], ["M9", 258.2, 75.0], ["M9", 258.2, 125.0], ["M9", 258.2, 175.0], ["M9", 308.2, 25.0], ["M9", 308.2, 75.0], ["M9", 308.2, 125.0], ["M9", 308.2, 175.0], ["M9", 358.2, 25.0], ["M9", 358.2, 75.0], ["M9", 358.2, 125.0], ["M9", 358.2, 175.0]]
+sources.VDD = [["M9", 7.5, 25.0], ["M9", 7.5, 75.0], ["M9", 7.5, 125.0], ["M9", 7.5, 175.0], ["M9", 57.5, 25.0], ["M9", 57.5, 75.0], ["M9", 57.5, 125.0], ["M9", 57.5, 175.0], ["M9", 107.5, 25.0], ["M9", 107.5, 75.0], ["M9", 107.5, 125.0], ["M9", 107.5, 175.0], ["M9", 157.5, 25.0], ["M9", 157.5, 75.0], ["M9", 157.5, 125.0], ["M9", 157.5, 175.0], ["M9", 207.5, 25.0], ["M9", 207.5, 75.0], ["M9", 207.5, 125.0], ["M9", 207.5, 175.0], ["M9", 257.5, 25.0], ["M9", 257.5, 75.0], ["M9", 257.5, 125.0], ["M9", 257.5, 175.0], ["M9", 307.5, 25.0], ["M9", 307.5, 75.0], ["M9", 307.5, 125.0], ["M9", 307.5, 175.0], ["M9", 357.5, 25.0], ["M9", 357.5, 75.0], ["M9", 357.5, 125.0], ["M9", 357.5, 175.0]]
 sources.VSS = [["M9", 30.0, 20.0], ["M9", 30.0, 70.0], ["M9", 30.0, 120.0], ["M9", 30.0, 170.0], ["M9", 80.0, 20.0], ["M9", 80.0, 70.0], ["M9", 80.0, 120.0], ["M9", 80.0, 170.0], ["M9", 130.0, 20.0], ["M9", 130.0, 70.0], ["M9", 130.0, 120.0], ["M9", 130.0, 170.0], ["M9", 180.0, 20.0], ["M9", 180.0, 70.0], ["M9", 180.0, 120.0], ["M9", 180.0, 170.0], ["M9", 230.0, 20.0], ["M9", 230.0, 70.0], ["M9", 230.0, 120.0], ["M9", 230.0, 170.0], ["M9", 280.0, 20.0], ["M9", 280.0, 70.0], ["M9", 280.0, 120.0], ["M9", 280.0, 170.0], ["M9", 330.0, 20.0], ["M9", 330.0, 70.0], ["M9", 330.0, 120.0], ["M9", 330.0, 170.0], ["M9", 380.0, 20.0], ["M9", 380.0, 70.0], ["M9", 380.0, 120.0], ["M9", 380.0, 170.0]]

@@ -1,8 +1,12 @@
 # clock tree of the top's own registers
 set clock_root_buffer BUFx12_ASAP7_75t_$primary_vt
 set clock_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12_ASAP7_75t_$primary_vt]
+# Leaves 40 um across reached 88 ps of slew at TT on routed M2 to M4
+# stubs, against 60 allowed (route-5 trial 2), so no leaf spans more than
+# 20 um, in the builder's clusters and in the flow's own leaves below.
 set clock_cluster_size 20
-set clock_cluster_diameter 40
+set clock_cluster_diameter 20
+set leaf_span_um 20.0
 
 # trunk to the partitions' clock pins
 # Repeaters stand at most this far apart along the south strip, and the last

@@ -78,31 +78,60 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# widest extent of a group of sinks, in um
+proc span {sinks} {
+  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+  return [microns [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
+}
+
+# registers split by halves along their wider extent until each group fits
+# a leaf, or once only
+proc register_groups {registers {once 0}} {
+  if {!$once && ([span $registers] <= $::leaf_span_um || [llength $registers] < 2)} {
+    return [list $registers]
+  }
+  set xs [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $registers]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  if {$once} {
+    return [list $low $high]
+  }
+  return [list {*}[register_groups $low] {*}[register_groups $high]]
+}
+
 # south tree
 # The builder fails with CTS-0065 when it runs a second time in a session, so
-# the strip's tree is split here by halves along x, with a buffer at the
-# centre of each half, down to leaves of at most a cluster's size.
+# the strip's tree is split here by halves along the wider extent, with a
+# buffer at the centre of each half, down to leaves of at most a cluster's
+# size and span.
 proc south_tree {sinks net level} {
   set points [lmap iterm $sinks {[$iterm getInst] getLocation}]
   set x [expr {[microns [tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]] / [llength $points]}]
   set y [expr {[microns [tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]]] / [llength $points]}]
-  set master [expr {[llength $sinks] <= $::clock_cluster_size ? $::south_leaf_buffer : $::trunk_buffer}]
+  set leaf [expr {[llength $sinks] <= $::clock_cluster_size && [span $sinks] <= $::leaf_span_um}]
+  set master [expr {$leaf ? $::south_leaf_buffer : $::trunk_buffer}]
   set inst [add_buffer $master clktrunk_south_${level}_$::south_nodes $x $y $net]
   incr ::south_nodes
   set output [[$inst findITerm Y] getNet]
-  if {[llength $sinks] <= $::clock_cluster_size} {
+  if {$leaf} {
     foreach iterm $sinks {
       $iterm disconnect
       $iterm connect $output
     }
     return $inst
   }
-  set sorted [lsort -command {apply {{a b} {
-    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
-  }}} $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  south_tree [lrange $sorted 0 [expr {$half - 1}]] $output [expr {$level + 1}]
-  south_tree [lrange $sorted $half end] $output [expr {$level + 1}]
+  set halves [register_groups $sinks 1]
+  south_tree [lindex $halves 0] $output [expr {$level + 1}]
+  south_tree [lindex $halves 1] $output [expr {$level + 1}]
   return $inst
 }
 
@@ -446,15 +475,25 @@ proc delay_registers {net count} {
   }
   lassign [[net_driver $net] getLocation] x y
   set input $net
-  for {set i 0} {$i < $count} {incr i} {
-    set master [expr {$i == $count - 1 ? $::clock_leaf_last_buffer : $::clock_leaf_buffer}]
-    set stage [add_buffer $master clktrunk_leaf_$::delays [microns $x] [microns $y] $input]
+  for {set i 0} {$i < $count - 1} {incr i} {
+    set stage [add_buffer $::clock_leaf_buffer clktrunk_leaf_$::delays [microns $x] [microns $y] $input]
     set input [[$stage findITerm Y] getNet]
     incr ::delays
   }
-  foreach iterm $registers {
-    $iterm disconnect
-    $iterm connect $input
+
+  # The last stage is split by place, one buffer for each group of registers
+  # within a leaf's span: one BUFx4 drove 17 registers across 115 um on
+  # route-5 trial 2, whose far pins read 92 ps of slew at TT.
+  foreach group [register_groups $registers] {
+    set points [lmap iterm $group {[$iterm getInst] getLocation}]
+    set group_x [expr {[microns [tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]] / [llength $points]}]
+    set group_y [expr {[microns [tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]]] / [llength $points]}]
+    set stage [add_buffer $::clock_leaf_last_buffer clktrunk_leaf_$::delays $group_x $group_y $input]
+    incr ::delays
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect [[$stage findITerm Y] getNet]
+    }
   }
 }
 

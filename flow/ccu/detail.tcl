@@ -21,8 +21,12 @@ connect_supplies
 check_placement
 
 # detailed route
+# This route feeds the ECO stage's extraction only, and the ECO routes every
+# net again, so it stops after the first pass, which lays out every net's
+# wires: on route-5 trial 2 that pass took 21 of the route's 93 minutes, and
+# the later passes only cleared its markers locally.
 detailed_route -output_drc $build_dir/reports/route_drc.rpt \
-  -output_maze $build_dir/maze.log -drc_report_iter_step 5 -droute_end_iter $route_iterations \
+  -output_maze $build_dir/maze.log -drc_report_iter_step 5 -droute_end_iter 1 \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $build_dir/reports/route_antennas.txt

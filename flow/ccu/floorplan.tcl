@@ -88,9 +88,10 @@ place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer \
   -exclude bottom:[expr {$centre - 1.0}]-[expr {$centre + 1.0}]
 
 # rows, taps and supply
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$primary_vt \
-  -endcap_master TAPCELL_ASAP7_75t_$primary_vt \
-  -halo_width_x $partition_halo_um -halo_width_y $partition_halo_um
+# The top takes the partitions' tap master. Sign-off counts as taps only the
+# masters that the top places, and with the top's own flavour every well
+# inside the partitions read as untapped (1,076 on route-5 trial 2).
+insert_taps $partition_halo_um
 source flow/ccu/grid.tcl
 
 save_stage floorplan

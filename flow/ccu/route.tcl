@@ -18,13 +18,16 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 # 3400) on the trial of route-3, so every net is routed again after each
 # repair. On the trial of route-4 the second route moved long nets enough to
 # open a slew of 1.3 ns on a scan input and 30 ps more on the ordering loop,
-# so the repair runs twice.
+# so the repair runs twice. The scan enable is left free in the repair,
+# because held at zero it hid the enable's own nets, which sign-off read up
+# to 411 ps of slew on route-5 trial 2.
 proc repair_on_global_route {round} {
   global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $::build_dir/reports/congestion_$round.rpt
   estimate_parasitics -global_routing
   read_constraints
   set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
   limit_partition_pin_slew
   repair_design
   repair_timing -setup -setup_margin $::route_setup_margin -repair_tns 100
@@ -33,9 +36,10 @@ proc repair_on_global_route {round} {
   detailed_placement
   check_placement
 }
-# The margin covers the detailed route, which has no repair of its own at
-# the top.
-set route_setup_margin 10
+# The margin covers most of the detailed route's loss, which was 42 ps on
+# route-5 trial 2 (-15.1 ps at global route, -57.1 ps at sign-off); the
+# top's ECO stage repairs the rest on extracted wires.
+set route_setup_margin 25
 repair_on_global_route 1
 repair_on_global_route 2
 

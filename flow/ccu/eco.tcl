@@ -1,0 +1,135 @@
+source flow/lib/flow.tcl
+
+foreach partition $partitions {
+  read_partition_views $partition
+}
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set block [ord::get_db_block]
+
+# parasitics of the routed wires
+# The port budgets' reference register is picked again on them. The scan
+# enable is left free, so that the repair sees the scan inputs' hold and the
+# enable's slew.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/eco_routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/eco_routed.spef
+}
+read_constraints
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+limit_partition_pin_slew
+
+proc slack_lines {label} {
+  set lines {}
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "%-6s %-5s setup wns %7.1f ps, tns %9.1f ps, hold wns %7.1f ps, tns %9.1f ps" \
+      $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+  return $lines
+}
+set report [slack_lines routed]
+sta::redirect_file_begin $build_dir/reports/eco_routed.txt
+foreach corner $corners {
+  puts "\n$corner corner"
+  report_checks -path_delay max -scenes $corner -group_path_count 20 -endpoint_path_count 1 -format end
+  report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 -format end
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+
+# cells before the edits
+remove_fillers
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+
+# repair
+# The hold repair keeps setup slack on the paths that it lengthens, so that
+# it puts no buffer ahead of a clock gate's enable that the setup repair has
+# just mended.
+set eco_slew_margin 10
+set eco_setup_margin 10
+set eco_hold_margin 4
+set eco_hold_setup_margin 10
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+  -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
+  -skip_buffer_removal -skip_gate_cloning
+
+# legalisation of new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# changed cells
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[lindex [dict get $before $name] 0] ne [$inst getMaster]} {
+    incr resized
+  }
+}
+lappend report {*}[slack_lines repaired]
+lappend report [format "edits: %d cells added, %d resized" $added $resized]
+
+# fill and route
+set fill_cells {}
+foreach vt $vt_tags {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+connect_supplies
+check_placement
+
+# Every signal wire is removed and the top routed again, on the first
+# route's guides for the nets that the edits left alone: an incremental
+# detailed route that kept the other wires routed every net anyway at the
+# same memory (29 GB) on a trial of route-5 trial 2's layout.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -end_incremental -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $build_dir/reports/eco_congestion.rpt
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+  -output_maze $build_dir/eco_maze.log -drc_report_iter_step 5 -droute_end_iter $route_iterations \
+  -verbose 1
+lappend report "detailed route violations [drt::detailed_route_num_drvs]"
+check_antennas -report_file $build_dir/reports/eco_antennas.txt
+
+save_stage eco
+set stream [open $build_dir/reports/eco.txt w]
+puts $stream [join $report \n]
+close $stream
+save_picture $build_dir/eco.png
