@@ -646,9 +646,75 @@ standard-cell area of the level, macros excluded.
      - 
      - 
      - 
+   * - route-6
+     - 2026-12-23
+     - ``a4ede08``
+     - ``ccu``
+     - clock tree, 20 um leaves
+     - -8.5
+     - -17.2
+     - +5.6
+     - 
+     - 
+     - 5,095.9
+   * - route-6
+     - 2026-12-23
+     - ``a4ede08``
+     - ``ccu``
+     - global route after two repairs
+     - +1.5
+     - 0.0
+     - -2.2
+     - 0
+     - 
+     - 5,189.2
+   * - route-6
+     - 2026-12-23
+     - ``a4ede08``
+     - ``ccu``
+     - first detailed route (one pass), extracted
+     - -23.2
+     - -217.5
+     - -18.9
+     - 
+     - 5,025
+     - 
+   * - route-6
+     - 2026-12-23
+     - ``a4ede08``
+     - ``ccu``
+     - ECO (repair, full route, 10 iterations) and final, the flow's report
+     - -38.7
+     - -125.1
+     - +1.1 (FF)
+     - 
+     - 0
+     - 
+   * - signoff-8
+     - 2026-12-23
+     - ``a4ede08``
+     - ``ccu``
+     - sign-off, SIGNOFF FAIL
+     - -38.7
+     - -125.1
+     - +1.1
+     - 
+     - 0 markers
+     - 5,029.3
+   * - flat-4
+     - 2026-12-23
+     - ``a4ede08``
+     - all levels, flat
+     - flat timing of route-6's final netlists
+     - -44.4
+     - -264.6
+     - +1.1
+     - 
+     - 
+     - 
 
 Records: function-1, mutants-1 (with mutants-2), place-2, place-3, place-4
-(with place-5), flat-1 (with flat-2), route-1, signoff-1, eco-1, route-2, route-3, signoff-2, signoff-3, route-4, signoff-4, signoff-5, signoff-6, route-5, signoff-7 (scan-2, targets-1 and flat-3 are in route-5's). place-6 repeats place-5 on the RTL of
+(with place-5), flat-1 (with flat-2), route-1, signoff-1, eco-1, route-2, route-3, signoff-2, signoff-3, route-4, signoff-4, signoff-5, signoff-6, route-5, signoff-7 (scan-2, targets-1 and flat-3 are in route-5's), route-6, signoff-8 (scan-3, targets-2 and flat-4 are in signoff-8's). place-6 repeats place-5 on the RTL of
 flat-2. The logs of synth-1 and place-1 were not kept, so their figures can't be read again.
 synth-1 set ``MSHR_ENTRIES`` to 24 (19,433 cells against 24,924 at 32).
 place-1 placed the top on stand-in abstracts of the partitions, before their
