@@ -44,7 +44,7 @@ west edge, the MSHRs and the L2 link's logic beside them.
 The design is not signed off as a whole. Both partitions are: `signoff`
 says SIGNOFF PASS on the final layouts of route-4 of the bank partition
 `ccu_bank` (run signoff-4) and of the miss partition `ccu_miss` (run
-signoff-6). The top is routed to GDS (route-6) and its whole `signoff` run
+signoff-6), and again on the RTL of `881b7b3` (signoff-9). The top is routed to GDS (route-6) and its whole `signoff` run
 on that layout (signoff-8) says SIGNOFF FAIL, with every failure on the
 pending list by class: setup at SS (-38.7 ps on 6 of 14,633 endpoints,
 into port 3's clock-gate enables and `u_replay.warp_q`), static IR drop
@@ -52,9 +52,10 @@ into port 3's clock-gate enables and `u_replay.warp_q`), static IR drop
 against 50, from the ordering loop's registers, and clock-pin slew of
 84.4 ps at TT against 60 on port 3's gated registers), slew on 9 pins, the
 miss partition's tied request bits in LVS, and the levels check, which
-finds the partitions' own reports older than the bank's RTL change of
-`881b7b3` (their netlists are unchanged; their runs are to be repeated).
-Hold, gate-level simulation, layout rules, macros, grid, routing,
+found the partitions' own reports older than the bank's RTL change of
+`881b7b3`. Both partitions have since said SIGNOFF PASS again on that RTL
+(signoff-9), so that row is closed; the top's whole run has not been
+repeated since. Hold, gate-level simulation, layout rules, macros, grid, routing,
 equivalence, power and every other check pass.
 
 Route-6 brought, from route-5's second trial: a mesh of M8 and M9 straps
@@ -93,7 +94,7 @@ the commit that adds the route-2 record, run route-3 the flow of commit
 `2328bab`, runs signoff-2 and signoff-3 read route-3's layouts, run route-4
 the flow of commits `3d4cd71` (bank, and the miss partition read by
 signoff-5), `4e4315c` (the miss partition's last ECO stage) and `4f5f85e`
-(top), and runs signoff-4 to signoff-6 read route-4's partition layouts. Run route-5 ran the flow of `8c2d796` on the top (its trial `2100fb5`), and signoff-7, scan-2, targets-1 and flat-3 read route-5's top with route-4's partitions. Run route-6 ran the flow of `a4ede08` on the top, and signoff-8, scan-3, targets-2 and flat-4 read route-6's top with route-4's partitions and the RTL of `881b7b3`. Each names the run that made it, as listed in `runs/`.
+(top), and runs signoff-4 to signoff-6 read route-4's partition layouts. Run route-5 ran the flow of `8c2d796` on the top (its trial `2100fb5`), and signoff-7, scan-2, targets-1 and flat-3 read route-5's top with route-4's partitions. Run route-6 ran the flow of `a4ede08` on the top, and signoff-8, scan-3, targets-2 and flat-4 read route-6's top with route-4's partitions and the RTL of `881b7b3`; signoff-9 read route-4's partitions with that RTL. Each names the run that made it, as listed in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -127,7 +128,7 @@ signoff-5), `4e4315c` (the miss partition's last ECO stage) and `4f5f85e`
 | Detailed-route violations | 0 | 0 bank, 0 miss, 0 top (sign-off's routing check) | signoff-4, signoff-6, signoff-8 |
 | Static IR drop inside a partition | 0.5% a rail | 0.34% bank, 0.33% miss | signoff-4, signoff-6 |
 | Static IR drop at the top, bumps 50 um apart | 2.0% a rail | VDD 2.24% at `u_bank2`, VSS 2.45% at `u_bank0` (missed; signoff-7 3.34% on VDD) | signoff-8 |
-| Sign-off at every level | SIGNOFF PASS | `ccu_bank` and `ccu_miss` SIGNOFF PASS; top SIGNOFF FAIL (missed) | signoff-4, signoff-6, signoff-8 |
+| Sign-off at every level | SIGNOFF PASS | `ccu_bank` and `ccu_miss` SIGNOFF PASS; top SIGNOFF FAIL (missed) | signoff-9, signoff-8 |
 
 The die of place-6 is 389.232 x 187.11 um; with the partitions' origins on
 the top's tracks (route-1) it is 387.936 x 188.46 um, and with the banks'
@@ -184,8 +185,7 @@ placement results depend on them.
   spread (the ordering loop's 35 ps lead became 77 ps once leaf balancing
   raised the mean), clock-pin slew at TT on port 3's gated registers (a
   leaf buffer 40 um from its registers), slew on 9 pins (worst a scan input
-  at 415 ps), the miss partition's tied request bits in LVS, and the
-  partitions' reports, which predate `881b7b3`.
+  at 415 ps), and the miss partition's tied request bits in LVS.
 - The miss partition ties its constant request bits `l2_req_data[63:39]`
   and `miss_spare_out` to one net, which joins `l2_req_data[39]` to `[42]`
   at the top in LVS; the fix (one tie cell a port) needs the miss partition
