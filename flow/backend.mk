@@ -5,6 +5,9 @@ BACKEND_LEVELS := ccu_bank ccu_miss
 # over two hours at four threads on route-3 and 79 minutes at eight on
 # route-7's first run; it runs at twelve, always.
 ccu_miss_eco_THREADS := 12
+# Its first detailed route took 2 h 20 min at four threads (route-3), the
+# longest stage ahead of the top's, so it runs at ten, as the top's does.
+ccu_miss_route_THREADS := 10
 
 # openroad stages after placement, each from the database of the one before
 # each stage reads the level's settings and its own file of the level, if any
