@@ -29,7 +29,7 @@ proc repair_on_global_route {round} {
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
   limit_partition_pin_slew
-  repair_design
+  repair_design -slew_margin $::route_slew_margin -cap_margin $::route_slew_margin
   repair_timing -setup -setup_margin $::route_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $::hold_margin
   connect_supplies
@@ -40,6 +40,11 @@ proc repair_on_global_route {round} {
 # route-5 trial 2 (-15.1 ps at global route, -57.1 ps at sign-off); the
 # top's ECO stage repairs the rest on extracted wires.
 set route_setup_margin 25
+# Slew and load take the ECO stage's margin here. Repaired to the limit on
+# these estimates, 157 nets of route-7's first route were within 20% of it
+# once extracted, and the ECO stage's 220 slew buffers on them were then read
+# without wires by its setup repair.
+set route_slew_margin 20
 repair_on_global_route 1
 repair_on_global_route 2
 
