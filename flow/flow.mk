@@ -163,8 +163,8 @@ build/ccu/route.odb: build/ccu/route.sha
 	@tail -1 build/ccu/reports/route.txt
 
 # repair on the extracted wires, and a route of the nets that it changed
-build/ccu/eco.sha: build/ccu/route.odb flow/ccu/eco.tcl flow-stamp
-	$(call stamp,$@,build/ccu/route.odb $(FINAL_VIEWS) $(FLOW_LIB) flow/ccu/eco.tcl flow/ccu/setup.tcl $(SDC_ccu) constraints/ccu.sdc,$(ccu_route_THREADS))
+build/ccu/eco.sha: build/ccu/route.odb flow/ccu/eco.tcl flow/ccu/estimate.tcl flow-stamp
+	$(call stamp,$@,build/ccu/route.odb $(FINAL_VIEWS) $(FLOW_LIB) flow/ccu/eco.tcl flow/ccu/estimate.tcl flow/ccu/setup.tcl $(SDC_ccu) constraints/ccu.sdc,$(ccu_route_THREADS))
 
 build/ccu/eco.odb: build/ccu/eco.sha
 	VIEWS=views_final LEVEL=ccu BUILD_DIR=build/ccu THREADS=$(ccu_route_THREADS) SDC=$(SDC_ccu) \

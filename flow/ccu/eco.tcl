@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/ccu/estimate.tcl
 
 foreach partition $partitions {
   read_partition_views $partition
@@ -47,9 +48,10 @@ foreach corner $corners {
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
 
-# cells before the edits
+# cells and nets before the edits
 remove_fillers
 global_route -start_incremental
+set signatures [net_signatures]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
@@ -67,17 +69,25 @@ foreach inst [$block getInsts] {
 # alone (the repair stopped with EST-0104 on a probe that read the extracted
 # parasitics over them), so setup is repaired by sizing alone, as in the
 # partitions, which leaves every net's wires as extracted, and to twice the
-# old margin. Slew too: at a margin of 10%, sign-off read six pins of
-# route-6 between 320 and 330 ps on long nets that the repair had left alone.
+# old margin; the nets that the slew and hold repairs change get wires
+# estimated from their pins before the repairs that follow them read them
+# (route-7's slew repair changed 147 nets). Slew too: at a margin of 10%,
+# sign-off read six pins of route-6 between 320 and 330 ps on long nets that
+# the repair had left alone.
 set eco_slew_margin 20
 set eco_setup_margin 20
 set eco_hold_margin 4
 set eco_hold_setup_margin 10
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+set estimated [estimate_changed_nets $signatures]
+lappend report {*}[slack_lines slew]
+lappend report "nets estimated after the slew repair: $estimated"
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
   -skip_buffer_removal -skip_gate_cloning
+set estimated [estimate_changed_nets $signatures]
+lappend report "nets estimated after the hold repair: $estimated"
 
 # legalisation of new and resized cells alone
 set locked {}

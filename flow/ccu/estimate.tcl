@@ -1,0 +1,140 @@
+# wires of the nets that an ECO's repair changes, estimated from their pins
+#
+# The ECO stage times the routed top on its extracted parasitics. A net that
+# the repair adds, or whose pins it changes, has no extracted wire, and was
+# read as bare pins: on route-6 a buffer that the repair added drove 42.6 fF
+# once routed, on a path that then missed setup by 24.5 ps. The global
+# route's estimates can't stand in for those nets alone (EST-0104 on a probe
+# of route-6), so each such net gets a pi model and an Elmore delay to each
+# load, from its pins' positions and the platform's signal wire per micron.
+
+# the platform's signal wire, {kohm fF} per micron, as its setRC file sets it
+proc signal_wire_rc {} {
+  set stream [open $::platform/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $text \
+        -> resistance capacitance]} {
+    utl::error FLW 40 "no signal wire in $::platform/setRC.tcl"
+  }
+  return [list $resistance $capacitance]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# each signal net's pins, sorted, by net name
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [iterm_name $iterm]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# position of an instance pin in microns
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [microns $x] [microns $y]]
+}
+
+# Every net whose pins differ from the signatures given gets a pi model at
+# its driver (near 5/6 and far 1/6 of the wire's capacitance across 12/25 of
+# its resistance, the far side with the loads' pins, after O'Brien and
+# Savarino) and an Elmore delay to each load over its Manhattan distance from
+# the driver. The wire's length is its pins' half perimeter, 10% longer for
+# detours. Returns the number of nets annotated.
+proc estimate_changed_nets {before} {
+  lassign [signal_wire_rc] r_um c_um
+  set models {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [iterm_name $iterm]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    if {[dict exists $before $name] && [dict get $before $name] eq [lsort $pins]} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    lassign [iterm_xy $driver] dx dy
+    set xmin $dx
+    set xmax $dx
+    set ymin $dy
+    set ymax $dy
+    set load_cap 0.0
+    set load_data {}
+    foreach load $loads {
+      lassign [iterm_xy $load] x y
+      set xmin [expr {min($xmin, $x)}]
+      set xmax [expr {max($xmax, $x)}]
+      set ymin [expr {min($ymin, $y)}]
+      set ymax [expr {max($ymax, $y)}]
+      set pin [sta::find_pin [iterm_name $load]]
+      set cap [get_property [$pin liberty_port] capacitance]
+      set load_cap [expr {$load_cap + $cap}]
+      lappend load_data [list [iterm_name $load] [expr {abs($x - $dx) + abs($y - $dy)}] $cap]
+    }
+    set length [expr {1.1 * (($xmax - $xmin) + ($ymax - $ymin)) + 0.5}]
+    set wire_c [expr {$c_um * $length}]
+    set wire_r [expr {$r_um * $length}]
+    set elmores {}
+    foreach entry $load_data {
+      lassign $entry load distance cap
+      # kohm x fF = ps
+      lappend elmores $load [expr {$r_um * $distance * ($c_um * $distance / 2.0 + $cap) + 1e-3}]
+    }
+    lappend models [list [iterm_name $driver] [expr {5.0 / 6.0 * $wire_c}] \
+      [expr {12.0 / 25.0 * $wire_r}] [expr {$wire_c / 6.0 + $load_cap}] $elmores]
+  }
+  # A model set by command holds for the command's scene alone.
+  set scene [sta::cmd_scene]
+  foreach corner $::corners {
+    sta::set_cmd_scene [sta::find_scene $corner]
+    foreach model $models {
+      lassign $model driver c2 rpi c1 elmores
+      sta::set_pi_model $driver $c2 $rpi $c1
+      foreach {load elmore} $elmores {
+        sta::set_elmore $driver $load $elmore
+      }
+    }
+  }
+  sta::set_cmd_scene $scene
+  return [llength $models]
+}
