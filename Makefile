@@ -51,7 +51,7 @@ signoff:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) -k scan-shift xcheck-ccu flat-timing check-targets || status=1; \
+	$(MAKE) -k scan-shift scan-input-case xcheck-ccu flat-timing check-targets || status=1; \
 	exit $$status
 
 doc:

@@ -49,9 +49,7 @@ set_case_analysis 0 [get_ports $l2_constant_bits]
 set_case_analysis 0 [get_pins {u_miss/fill_mshr[5]}]
 
 # scan ports
-# The tester side is given 300 ps in both modes. That still closes at the
-# functional period, because scan_in feeds live scan inputs even while
-# scan_en is 0, and the partitions' chains cross up to 400 um of the top.
+# The tester side is given 300 ps in both modes.
 # The top's pclk registers form a chain of their own, the last of the top's
 # four, on scan_in[3] and scan_out[3]; those two are timed on pclk below.
 # The placement stage stops if that chain's flops are on another clock.

@@ -21,7 +21,7 @@ endif
 TOP_NETLISTS := $(NETLIST_ccu) $(NETLIST_ccu_bank) $(NETLIST_ccu_miss)
 
 .PHONY: scan-shift $(addprefix scan-shift-,$(SIM_LEVELS)) xcheck-ccu xcheck-ccu-rtl \
-  scan-shift-case xcheck-case $(addprefix sim-netlist-,$(SIM_LEVELS))
+  scan-shift-case xcheck-case scan-input-case $(addprefix sim-netlist-,$(SIM_LEVELS))
 
 scan-shift: $(addprefix scan-shift-,$(SIM_LEVELS))
 
@@ -79,3 +79,20 @@ xcheck-case: $(SIM_MODELS) $(addprefix sim-netlist-,$(SIM_LEVELS))
 	  $(NETLIST_ccu_bank) $(NETLIST_ccu_miss); test $$? -ne 0
 	grep -q "^FAIL sched0_req_ready:" $(SIM_DIR)/case/xcheck_ready_unreset/xcheck.log
 	test $$(grep -c "^FAIL" $(SIM_DIR)/case/xcheck_ready_unreset/xcheck.log) -eq 1
+
+# The first NAND2x1 of the bank takes scan_in[0] on its A pin, so that input
+# reaches a functional gate. The target passes only when the top's trace
+# fails on that input alone.
+scan-input-case: $(SIM_MODELS) $(addprefix sim-netlist-,$(SIM_LEVELS))
+	mkdir -p $(SIM_DIR)/case/scan_input
+	perl -0pe 's{( NAND2x1_ASAP7_75t_\w \S+ \(\.A\()[^)]*\)}{$${1}scan_in[0])}' \
+	  $(NETLIST_ccu_bank) > $(SIM_DIR)/case/ccu_bank_scan_input.v
+	! cmp -s $(NETLIST_ccu_bank) $(SIM_DIR)/case/ccu_bank_scan_input.v
+	MODELS=$(SIM_MODELS) NETLISTS="$(NETLIST_ccu) $(SIM_DIR)/case/ccu_bank_scan_input.v $(NETLIST_ccu_miss)" \
+	  TOP=ccu JSON=$(SIM_DIR)/case/scan_input/netlist.json \
+	  yosys -q -l $(SIM_DIR)/case/scan_input/netlist_json.log -c scripts/netlist_json.tcl > /dev/null
+	python3 scripts/trace_chains.py $(SIM_DIR)/case/scan_input/netlist.json --top ccu \
+	  --header $(SIM_DIR)/case/scan_input/scan_chains.svh --instance $(SIM_DIR)/case/scan_input/scan_dut.svh \
+	  --report $(SIM_DIR)/case/scan_input/chains.txt > $(SIM_DIR)/case/scan_input/trace.log; test $$? -ne 0
+	test "$$(grep -c '^FAIL' $(SIM_DIR)/case/scan_input/trace.log)" -eq 1
+	grep -q '^FAIL ccu_bank scan_in\[0\]: reaches .*NAND2x1' $(SIM_DIR)/case/scan_input/trace.log

@@ -142,6 +142,43 @@ class Tracer:
         self.cache[key] = chain
         return chain
 
+    # every load behind a net, through buffers and inverters
+    def loads(self, module, bit):
+        found = []
+        stack = [bit]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen or isinstance(net, str):
+                continue
+            seen.add(net)
+            for port, offset in module.outputs.get(net, []):
+                found.append((None, port))
+            for cell_name, pin, offset in module.sinks.get(net, []):
+                kind = module.cells[cell_name]["type"]
+                if (BUFFER.match(kind) or INVERTER.match(kind)) and pin == "A":
+                    stack.append(module.cells[cell_name]["connections"]["Y"][0])
+                else:
+                    found.append((cell_name, pin))
+        return found
+
+    # A partition's scan input that reaches only scan flops' SI pins, whose
+    # SE pins the scan enable drives, carries no functional path while the
+    # enable is held at 0. Returns the reasons where it doesn't.
+    def scan_input_faults(self, module_name, index):
+        module = self.module(module_name)
+        faults = []
+        for cell_name, pin in self.loads(module, module.port_bit("scan_in", index)):
+            if cell_name is None:
+                faults.append(f"reaches output {pin}")
+                continue
+            cell = module.cells[cell_name]
+            if not (FLOP.match(cell["type"]) and pin == "SI"):
+                faults.append(f"reaches {cell_name}/{pin} ({cell['type']})")
+            elif self.source_port(module, cell["connections"]["SE"][0]) != "scan_en":
+                faults.append(f"reaches {cell_name}/SI, whose SE the scan enable does not drive")
+        return faults
+
     # the input port behind a net, through buffers, inverters and clock gates
     def source_port(self, module, bit):
         for _ in range(64):
@@ -219,6 +256,20 @@ def main():
                      f"{chain['buffers']:>7}  {str(chain['first']):<48} {chain['last']}")
         chains.append((chain["flops"], invert))
         clock_inputs |= clocks
+
+    # The top's functional constraints take the partitions' scan inputs out
+    # of setup timing, which holds only while each feeds scan inputs alone.
+    partitions = sorted({cell["type"] for cell in top.cells.values() if tracer.is_partition(cell["type"])})
+    checked = 0
+    for name in partitions:
+        for index in range(len(tracer.module(name).ports["scan_in"]["bits"])):
+            faults = tracer.scan_input_faults(name, index)
+            checked += 1
+            for fault in faults:
+                print(f"FAIL {name} scan_in[{index}]: {fault}")
+            failures += bool(faults)
+    if partitions:
+        lines.append(f"partition scan inputs feeding only SI pins under scan_en: {checked} checked")
 
     # every scan flop of the level and its partitions lies on a chain
     total = tracer.count_flops(args.top)
