@@ -45,3 +45,7 @@ set clock_leaf_last_buffer BUFx8_ASAP7_75t_$primary_vt
 # buffer, whose smaller delay sets the lead more finely.
 set ordering_loop_lead_ps 35.0
 set ordering_loop_stage_buffer BUFx12_ASAP7_75t_$primary_vt
+
+# clock-gate enables driven from farther than this get a buffer at the driver
+set gate_enable_buffer BUFx12f_ASAP7_75t_$primary_vt
+set gate_enable_reach_um 30.0

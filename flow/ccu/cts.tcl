@@ -865,6 +865,39 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
+# clock-gate enables
+# The builder moves each gate to the centre of its registers, up to 80 um
+# from the logic that drives its enable, and the gate's setup time grows
+# with the enable's slew: port 3's head gate read 71.7 ps of it at 105 ps of
+# slew on route-8's global route, where its enable missed by 9.1 ps and the
+# repair had found no move. A strong buffer beside the driver takes the wire.
+set gate_enable_buffers 0
+foreach gate [clock_gates] {
+  set enable [$gate findITerm ENA]
+  set net [$enable getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$enable getAvgXY] found gate_x gate_y
+  if {[microns [expr {abs($driver_x - $gate_x) + abs($driver_y - $gate_y)}]] < $gate_enable_reach_um} {
+    continue
+  }
+  insert_buffer -buffer_cell $gate_enable_buffer -net [$net getName] \
+    -load_pins [list [sta::find_pin "[$gate getName]/ENA"]] \
+    -location [list [microns $driver_x] [microns $driver_y]] \
+    -buffer_name gate_enable_buffer -net_name gate_enable
+  incr gate_enable_buffers
+}
+puts "clock-gate enables buffered at their drivers: $gate_enable_buffers"
+detailed_placement
+
 # timing repair
 limit_partition_pin_slew
 repair_timing -setup -setup_margin 0 -repair_tns 100
