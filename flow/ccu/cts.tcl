@@ -852,6 +852,39 @@ for {set round 0} {$round < 8} {incr round} {
 }
 set_dont_touch [get_cells clktrunk_*]
 
+# clock nets
+# The repairs after the tree leave its nets alone: on a trial of route-9 the
+# global route's slew repair split the registers' trunk net with a BUFx6f
+# (load_slew10825, 107 ps), and the registers' mean arrival rose against
+# the partitions' trunks, which lost 44 ps on every port path of the miss
+# partition.
+set clock_nets 0
+foreach port {clk pclk} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[$net isDoNotTouch]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr clock_nets
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[$iterm isInputSignal] && ![$master isBlock] && ([string match ICG* $name]
+          || (![$master isSequential] && [regexp {^(BUF|INV|HB)} $name]))} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+puts "clock nets kept from repair: $clock_nets"
+
 # propagated clocks and port budgets
 # The port delays count from the register nearest the mean clock arrival,
 # which the constraints pick when they are read, once the tree is built. They

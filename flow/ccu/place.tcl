@@ -16,7 +16,47 @@ unset_case_analysis [get_ports scan_en]
 # global placement in the strips and channels
 remove_buffers
 buffer_ports
+
+# update registers at the miss partition's update pins
+# Each of them drives the same pins in all five partitions, so placement put
+# it at the west end of their span, beside its input port: on route-8
+# u_update.base_q[24] stood at x 42 um, and the ordering loop from it to
+# u_miss/upd_base[24] crossed 170 um of the south strip (-10.2 ps at global
+# route). They are held beside their miss pins in the strip through global
+# placement, and legalised with the rest.
+set block [ord::get_db_block]
+set update_registers {}
+foreach cell [get_fanin -to [get_pins u_miss/upd_*] -startpoints_only -only_cells -flat] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![string match u_update.* [$inst getName]]} {
+    continue
+  }
+  set xs {}
+  foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] \
+                 -endpoints_only -flat] {
+    if {[string match u_miss/* [get_full_name $pin]]} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend xs $x
+    }
+  }
+  lappend update_registers [list $inst [expr {[tcl::mathfunc::min {*}$xs] / 2 + [tcl::mathfunc::max {*}$xs] / 2}]]
+}
+set index 0
+foreach entry [lsort -integer -index 1 $update_registers] {
+  lassign $entry inst x
+  set row [expr {$index % $update_register_rows}]
+  set column [expr {$index / $update_register_rows}]
+  $inst setLocation [expr {$x + [dbu [expr {($column - 2) * $update_register_pitch_um}]]}] \
+    [dbu [expr {$update_register_y_um + $row * $update_register_pitch_um}]]
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts "update registers held at the miss partition's pins: $index"
+
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+foreach entry $update_registers {
+  [lindex $entry 0] setPlacementStatus PLACED
+}
 
 # spares
 set spares [insert_spares $spare_share $partition_halo_um]
@@ -27,7 +67,6 @@ stitch_scan_chains $scan_chains
 # scan_in[3] met its chain's first flop with no buffer between. Each of the
 # four gets a buffer at its port. The constraints time scan_in[3] and
 # scan_out[3] on pclk, so chain 3 must hold the pclk registers.
-set block [ord::get_db_block]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set outer [$port getNet]

@@ -69,6 +69,10 @@ set vertical_pin_layer M5
 # placement
 set place_density 0.6
 set spare_share 0.02
+# update registers held in the south strip beside the miss partition's pins
+set update_register_y_um 3.0
+set update_register_rows 12
+set update_register_pitch_um 1.08
 
 # clock tree and timing repair
 set hold_margin 6
