@@ -151,7 +151,9 @@ budget.
 
 The scan budget is the same in both modes, so in shift mode, with ``clk`` at
 100 MHz, ``scan_in`` and ``scan_out`` keep 300 ps each of the 10 ns period.
-It is held at 300 ps in functional mode as well, because ``scan_in`` drives
-live scan inputs even while ``scan_en`` is low. ``scan_en`` is set by case
+It is held at 300 ps in functional mode as well. There, setup through the
+partitions' ``scan_in`` pins is not timed: each feeds scan flops' SI pins
+alone, whose SE pins ``scan_en`` holds low, and the scan-chain trace checks
+that structure on the netlists. Hold through them stays timed. ``scan_en`` is set by case
 analysis, to 1 in shift mode and to 0 in functional mode, so it has no input
 delay and is not timed in either mode.

@@ -42,32 +42,27 @@ west edge, the MSHRs and the L2 link's logic beside them.
 ## Status
 
 The design is not signed off as a whole. Both partitions are: `signoff`
-says SIGNOFF PASS on the final layout of route-4 of the bank partition
-`ccu_bank` (signoff-4, and again on the RTL of `881b7b3` in signoff-9) and
-on the final layout of route-7 of the miss partition `ccu_miss`
-(signoff-11), whose ECO stage now gives each tied output port a tie cell of
-its own. The top's last whole `signoff` run is signoff-8, on route-6's
-layout, which said SIGNOFF FAIL with every failure on the pending list by
-class: setup at SS (-38.7 ps on 6 of 14,633 endpoints, into port 3's
-clock-gate enables and `u_replay.warp_q`), clocks (port-register spread
-76.8 ps against 50, from the ordering loop's registers, and clock-pin slew
-of 84.4 ps at TT against 60 on port 3's gated registers), slew on 9 pins,
-and the miss partition's tied request bits in LVS. Static IR drop, which
-failed there at 2.24% and 2.45%, passes at 1.41% and 1.43% on the same
-layout once each bump feeds the M9 straps under its pad, as the plan takes
-it (signoff-10). Hold, gate-level simulation, layout rules, macros, grid,
-routing, equivalence, power and every other check pass.
+says SIGNOFF PASS on the final layouts of route-8 of the bank partition
+`ccu_bank` and of the miss partition `ccu_miss`, rebuilt from an empty
+build folder and equal in every figure to route-4's bank and route-7's miss
+partition (signoff-4, signoff-11). The top's last whole `signoff` run is
+signoff-12, on route-8's layout, which said SIGNOFF FAIL with every miss on
+the pending list by class: setup at SS (-27.9 ps on 6 of 14,613 endpoints,
+port clock-gate enables and `u_replay.warp_q`), the port-register spread
+(53.4 ps against 50 on one register, `u_update.slot_q[0]`) and one pin at
+326.5 ps of slew against 320; its LVS pending row failed because nothing
+fails under it any more, so the row is gone. Hold, LVS, IR drop, gate-level
+simulation, layout rules, macros, grid, routing, equivalence, power and
+every other check pass.
 
-Route-7 lays the top out again on the new miss views, with a clock-tree
-stage that splits the builder's leaves at their registers (clock-pin slew
-at SS on placement estimates 36.7 ps against 83.5 ps), balances the
-ordering loop's branch again after the leaves (its lead 80.4 ps on route-6),
-and an ECO stage that repairs setup by sizing alone. Its top read -22.3 ps
-of setup and +3.5 ps of hold at global route with no overflow, and -29.1 ps
-of setup on its extracted first route, which the ECO stage's sizing repair
-read at +7.0 ps before routing every net again; that route was running
-when these records were written, and the top's whole sign-off run has not
-been made (see route-7).
+Route-9 lays the top out again with a buffer at the driver of each far
+clock-gate enable, the update registers placed at the miss partition's
+update pins (the ordering loop +31.4 ps at global route against -10.2 ps),
+the tree's nets kept from later repair, and setup through the partitions'
+scan inputs left to shift mode. Its global route read -20.0 ps of setup
+and -2.0 ps of hold with no overflow; its routing was running when these
+records were written, and its sign-off run has not been made (see
+route-9).
 
 RTL freeze: the RTL of commit `868b8c2` (unchanged since) is frozen from the
 commit that adds this paragraph. The results of route-3 and route-4 call for no
@@ -94,7 +89,7 @@ the commit that adds the route-2 record, run route-3 the flow of commit
 `2328bab`, runs signoff-2 and signoff-3 read route-3's layouts, run route-4
 the flow of commits `3d4cd71` (bank, and the miss partition read by
 signoff-5), `4e4315c` (the miss partition's last ECO stage) and `4f5f85e`
-(top), and runs signoff-4 to signoff-6 read route-4's partition layouts. Run route-5 ran the flow of `8c2d796` on the top (its trial `2100fb5`), and signoff-7, scan-2, targets-1 and flat-3 read route-5's top with route-4's partitions. Run route-6 ran the flow of `a4ede08` on the top, and signoff-8, scan-3, targets-2 and flat-4 read route-6's top with route-4's partitions and the RTL of `881b7b3`; signoff-9 read route-4's partitions with that RTL. Signoff-10 read route-6's top with the bump feed of `ae2f53c`. Run route-7 ran the miss partition's ECO stage of `65ece8b`, read by signoff-11. Each names the run that made it, as listed in `runs/`.
+(top), and runs signoff-4 to signoff-6 read route-4's partition layouts. Run route-5 ran the flow of `8c2d796` on the top (its trial `2100fb5`), and signoff-7, scan-2, targets-1 and flat-3 read route-5's top with route-4's partitions. Run route-6 ran the flow of `a4ede08` on the top, and signoff-8, scan-3, targets-2 and flat-4 read route-6's top with route-4's partitions and the RTL of `881b7b3`; signoff-9 read route-4's partitions with that RTL. Signoff-10 read route-6's top with the bump feed of `ae2f53c`. Run route-7 ran the miss partition's ECO stage of `65ece8b`, read by signoff-11. Run route-8 rebuilt every level from an empty build folder with the flow of `deeaaa1` (partitions) and `7dfaee6` (top), and signoff-12, scan-4, targets-3 and flat-5 read route-8's layouts with the constraints of `f0192c3`. Run route-9 ran the flow of `51c1d76` on the top. Each names the run that made it, as listed in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -110,25 +105,25 @@ signoff-5), `4e4315c` (the miss partition's last ECO stage) and `4f5f85e`
 | Placed setup WNS at SS, flat across the hierarchy | no worse than -50 ps | -42.0 ps | flat-2 |
 | Ordering loop, update register to in-range bit | met at SS | -41.2 ps flat, +4.6 ps at the top alone, +71.9 ps in the partition | flat-2, place-6 |
 | Top global-route overflow | 0 | 0 | place-6 |
-| Top setup and hold at global route, after repair (SS, FF) | no negative slack | +1.5 ps setup, -2.2 ps hold, no overflow (route-5 -210.5 ps, +0.1 ps) (hold missed) | route-6 |
-| Routed setup and hold, `ccu` (extracted) | no negative slack | -38.7 ps setup on 6 endpoints (sign-off's own timing), hold +4.3 ps at SS and +1.1 ps at FF (setup missed; route-5 -92.1 ps, -2.2 ps) | signoff-8 |
-| Routed setup and hold, flat across the hierarchy | no negative slack | -44.4 ps setup at SS, hold +4.3 ps at SS and +1.1 ps at FF, shift mode met (setup missed; flat-3 -252.3 ps, -7.8 ps) | flat-4 |
+| Top setup and hold at global route, after repair (SS, FF) | no negative slack | -20.0 ps setup, -2.0 ps hold, no overflow (route-8 -13.3 ps, -0.4 ps) (missed) | route-9 |
+| Routed setup and hold, `ccu` (extracted) | no negative slack | -27.9 ps setup on 6 endpoints (sign-off's own timing), hold +2.2 ps (setup missed; route-6 -38.7 ps) | signoff-12 |
+| Routed setup and hold, flat across the hierarchy | no negative slack | -44.0 ps setup at SS (the ordering loop into `u_miss`), hold +7.3 ps at SS and +1.8 ps at FF, shift mode met (setup missed; flat-4 -44.4 ps) | flat-5 |
 | Utilization, banks | 52% | 53.3% | place-6 |
 | Utilization, miss partition | 54% | 54.5% | place-6 |
 | Channels between partitions | at most 12 um | 11.99 um | place-6 |
-| Spare cells, share of instances | at least 2% | 2.45% bank, 2.62% miss (targets-1); 2.90% top (final) | targets-1, targets-2 |
-| Spare cells, farthest point from a type | at most 20 um | 19.84 um bank, 16.72 um miss (targets-1); 17.12 um top (final) | targets-1, targets-2 |
-| Scan chains | 24, four a level | 24 stitched, every flop on a chain, shift passes on the final netlists | place-6, scan-3 |
-| Control outputs after reset (four-state) | never unknown | 18 of 18 known on the final netlists | scan-3 |
-| SLVT share of cells | at most 25% | 9.3% bank, 12.3% miss (targets-1); 9.1% top (final) | targets-1, targets-2 |
-| Clock insertion delay in a partition, skew | at most 350 ps, 100 ps | 218 ps, 37 ps bank; 243 ps, 57 ps miss (flops, SS) | route-4 |
-| Clock insertion delay at the top, skew | at most 595 ps, 100 ps | 523.0 ps, 136.3 ps on the routed top (SS, no derates; skew missed, from the ordering loop's registers, which lead the raised mean by 77 ps) | targets-2 |
+| Spare cells, share of instances | at least 2% | 2.45% bank, 2.62% miss, 2.93% top | targets-3 |
+| Spare cells, farthest point from a type | at most 20 um | 19.84 um bank, 16.72 um miss, 17.12 um top | targets-3 |
+| Scan chains | 24, four a level | 24 stitched, every flop on a chain, shift passes on the final netlists | place-6, scan-4 |
+| Control outputs after reset (four-state) | never unknown | 18 of 18 known on the final netlists | scan-4 |
+| SLVT share of cells | at most 25% | 9.3% bank, 12.3% miss, 9.2% top | targets-3 |
+| Clock insertion delay in a partition, skew | at most 350 ps, 100 ps | 271.1 ps, 38.4 ps bank; 287.8 ps, 58.6 ps miss (flops, SS) | targets-3 |
+| Clock insertion delay at the top, skew | at most 595 ps, 100 ps | 537.8 ps, 106.3 ps on the routed top (SS, no derates; skew missed, earliest a port register at 431.5 ps, latest a spare flop; route-6 136.3 ps) | targets-3 |
 | Routed setup and hold, `ccu_bank` (extracted) | no negative slack | +1.7 ps setup, +4.1 ps hold (sign-off's own timing) | signoff-4 |
 | Routed setup and hold, `ccu_miss` (extracted) | no negative slack | +33.5 ps setup, +2.6 ps hold (sign-off's own timing) | signoff-11 |
-| Detailed-route violations | 0 | 0 bank, 0 miss, 0 top (sign-off's routing check) | signoff-4, signoff-11, signoff-8 |
+| Detailed-route violations | 0 | 0 bank, 0 miss, 0 top (sign-off's routing check) | signoff-4, signoff-11, signoff-12 |
 | Static IR drop inside a partition | 0.5% a rail | 0.34% bank, 0.33% miss | signoff-4, signoff-11 |
-| Static IR drop at the top, bumps 50 um apart | 2.0% a rail | VDD 1.41%, VSS 1.43%, each bump at the straps under its 16 um pad, on route-6's layout (2.24% and 2.45% with one point a bump, signoff-8) | signoff-10 |
-| Sign-off at every level | SIGNOFF PASS | `ccu_bank` and `ccu_miss` SIGNOFF PASS; top SIGNOFF FAIL (missed) | signoff-9, signoff-11, signoff-8 |
+| Static IR drop at the top, bumps 50 um apart | 2.0% a rail | VDD 1.41%, VSS 1.43%, each bump at the straps under its 16 um pad, on route-8's layout (2.24% and 2.45% with one point a bump, signoff-8) | signoff-12 |
+| Sign-off at every level | SIGNOFF PASS | `ccu_bank` and `ccu_miss` SIGNOFF PASS (again on route-8, same figures); top SIGNOFF FAIL (missed) | signoff-4, signoff-11, signoff-12 |
 
 The die of place-6 is 389.232 x 187.11 um; with the partitions' origins on
 the top's tracks (route-1) it is 387.936 x 188.46 um, and with the banks'
@@ -176,29 +171,27 @@ placement results depend on them.
 
 ## Open items
 
-- The top is not signed off. Its last whole run (signoff-8, route-6) left
-  open, each in `signoff/pending` with its figure: setup at SS (-38.7 ps
-  into port 3's clock-gate enables and `u_replay.warp_q`; the ECO stage's
-  repair read +10.4 ps on the first route's wires, and a buffer that it
-  added drove 42.6 fF once routed), port-register spread (the ordering
-  loop's lead 77 ps), clock-pin slew at TT on port 3's gated registers,
-  slew on 9 pins (worst a scan input at 415 ps), and the miss partition's
-  tied request bits in LVS. Route-7 answers each of these in the flow (leaf
-  split, loop branch balanced again, sizing-only ECO setup repair with 20 ps
-  and 20% slew margins, a tie a port in the miss partition); its top was in
-  the ECO stage's detailed route when these records were written, and its
-  whole run is to be made.
-- Route-7's ordering loop: on its first tree the loop's branch led the
-  other registers by 24.9 ps and the loop missed setup by 26.2 ps at global
-  route; with BUFx12 stages on the branch the lead reads 32.5 ps. The loop
-  path into the miss partition's `upd_base` pins is the top's tightest,
-  and a lead above about 45 ps would break the 50 ps port-register spread.
+- The top is not signed off. Its last whole run (signoff-12, route-8) left
+  open, each in `signoff/pending` with its figure: setup at SS (-27.9 ps
+  into port 3's buffer0 clock-gate enable, five more endpoints), the
+  port-register spread (53.4 ps on `u_update.slot_q[0]`) and one pin at
+  326.5 ps of slew. Route-9 answers the gate enables with a buffer at each
+  far enable's driver and the ordering loop with the update registers at
+  the miss partition's pins; its routing, ECO stage and sign-off run are to
+  be finished.
+- The ECO stage's repair now reads estimated wires on the nets that it
+  changes, and still read 19 ps more setup slack than the routed wires on
+  route-8 (-8.9 against -27.9 ps).
 - Port 3's clock gates: the tree builder moves each gate to the centre of
-  its registers, 80 um from the logic that drives its enable; locking the
-  gates raised the gated registers' arrival to 684 ps (trial of route-7),
-  so the enable paths stay the top's setup risk.
-- The top's skew over all flops, 136.3 ps against 100 (targets-2, route-6).
-- Flat timing of the routed levels (flat-4, route-6): -44.4 ps setup at SS;
+  its registers; the enable buffers of route-9 shorten the slow edge at
+  the gate but not the logic from `u_bank2/slot_want`, which leaves the
+  bank at 470 ps of its clock.
+- The top's skew over all flops, 106.3 ps against 100 (targets-3, route-8).
+- The spread between global routes of near-identical inputs (-13.3 to
+  -39.9 ps on route-8 and its trials) is larger than most single changes.
+- Flat timing of the routed levels (flat-5, route-8): -44.0 ps setup at SS
+  on the ordering loop (`u_update.base_q[23]` into the miss partition's
+  in-range bit) and -34.6 ps from `u_bank2` into port 3's buffer0 gate;
   hold and shift mode are met.
 - Surviving partition mutants: bank 28 and 107, miss 5, 6, 25, 100, 104 and
   107 (signoff-4, signoff-11). Each is argued equivalent at the ports or to
@@ -206,9 +199,9 @@ placement results depend on them.
   (see the records of signoff-4 and signoff-5); none has a test that
   catches it.
 - One mutant of the top's draw survives (bit 7 of `l2_req_data` in idle
-  cycles, where the word is undefined; signoff-7).
-- `make signoff` has not been run from a clean checkout in one piece. A
-  rebuild from a clean clone in a folder of its own, updated from
-  `a4ede08` to `65ece8b`, holds the bank partition to its views and the
-  miss partition to its detailed route, which is the same database byte for
-  byte as route-7's; its miss ECO stage and the top have not run there.
+  cycles, where the word is undefined; signoff-7, signoff-12).
+- `make signoff` has not been run in one piece. Route-8 built every level
+  from an empty build folder with `make`, stage targets one after another
+  (partitions to their views in 85 minutes, the top to its final stage in
+  two hours), and then ran `signoff` and the own checks on each level; the
+  top's layout of that build is not signed off.
