@@ -793,13 +793,13 @@ standard-cell area of the level, macros excluded.
      - 2026-12-24
      - ``51c1d76``
      - ``ccu``
-     - global route (routing running)
-     - -20.0
-     - -24.5
-     - -2.0
+     - GDS, no sign-off run
+     - -31.9
+     - -168.0
+     - +2.8 (FF)
+     - 0
      - 0
      - 
-     - 5,498.5
 
 Records: function-1, mutants-1 (with mutants-2), place-2, place-3, place-4
 (with place-5), flat-1 (with flat-2), route-1, signoff-1, eco-1, route-2, route-3, signoff-2, signoff-3, route-4, signoff-4, signoff-5, signoff-6, route-5, signoff-7 (scan-2, targets-1 and flat-3 are in route-5's), route-6, signoff-8 (scan-3, targets-2 and flat-4 are in signoff-8's), signoff-9, signoff-10, route-7, signoff-11, route-8, signoff-12 (scan-4, targets-3 and flat-5 are in signoff-12's), route-9. place-6 repeats place-5 on the RTL of

@@ -105,3 +105,25 @@ Route-9
 Route-9's global route misses on the response crossbar's gate for port 3
 (-20.0 ps, from ``u_bank3/rsp_port[1]`` through an AND5) and the L2 credit
 input (-4.6 ps).
+
+Its first detailed route (two passes, 23,013 and 6,480 markers) read
+-94.1 ps of setup once extracted, on the response crossbar's gate enables
+(port 0's at -94.1 ps) and three pins between 361 and 409 ps of slew. The
+ECO stage's detailed route needed nine passes (22,932, 5,985, 5,337, 617,
+109, 18, 1, 1, 0), about 80 minutes with a CI run beside it::
+
+   routed   slow  setup wns   -94.1 ps, tns    -529.5 ps, hold wns   -28.6 ps, tns     -55.9 ps
+   nets estimated after the slew repair: 212
+   nets estimated after the hold repair: 339
+   repaired slow  setup wns    22.3 ps, tns       0.0 ps, hold wns     6.0 ps, tns       0.0 ps
+   edits: 180 cells added, 58 resized
+
+The final stage's own report reads SS setup -31.9 ps (TNS -168.0 ps), hold
++6.0 ps at SS and +2.8 ps at FF, so route-9 is no better than route-8
+(-27.9 ps, TNS -48.8 ps). The port clock gates and the ordering loop no
+longer miss; the misses moved to the response crossbar for port 3 (its
+gate enable -25.8 ps and nine of its data registers, -28.6 to -3.9 ps) and
+``u_replay.warp_q[2]`` (-31.9 ps). The repair's own reading stood 54 ps
+above the routed one, against 19 ps on route-8, so the estimated wires of
+the changed nets are not yet a reliable guide. Route-9 has no sign-off
+run.

@@ -60,9 +60,11 @@ clock-gate enable, the update registers placed at the miss partition's
 update pins (the ordering loop +31.4 ps at global route against -10.2 ps),
 the tree's nets kept from later repair, and setup through the partitions'
 scan inputs left to shift mode. Its global route read -20.0 ps of setup
-and -2.0 ps of hold with no overflow; its routing was running when these
-records were written, and its sign-off run has not been made (see
-route-9).
+and -2.0 ps of hold with no overflow, and its routed top -31.9 ps of setup
+(TNS -168.0 ps) in the flow's own report: the port gates and the loop are
+met, and the misses moved to the response crossbar for port 3 and the
+replay table, so route-9 is no better than route-8 and has no sign-off run
+(see route-9).
 
 RTL freeze: the RTL of commit `868b8c2` (unchanged since) is frozen from the
 commit that adds this paragraph. The results of route-3 and route-4 call for no
@@ -177,11 +179,11 @@ placement results depend on them.
   port-register spread (53.4 ps on `u_update.slot_q[0]`) and one pin at
   326.5 ps of slew. Route-9 answers the gate enables with a buffer at each
   far enable's driver and the ordering loop with the update registers at
-  the miss partition's pins; its routing, ECO stage and sign-off run are to
-  be finished.
+  the miss partition's pins; both met on route-9, whose routed top read
+  -31.9 ps on the response crossbar for port 3 and the replay table.
 - The ECO stage's repair now reads estimated wires on the nets that it
   changes, and still read 19 ps more setup slack than the routed wires on
-  route-8 (-8.9 against -27.9 ps).
+  route-8 (-8.9 against -27.9 ps) and 54 ps more on route-9.
 - Port 3's clock gates: the tree builder moves each gate to the centre of
   its registers; the enable buffers of route-9 shorten the slow edge at
   the gate but not the logic from `u_bank2/slot_want`, which leaves the
