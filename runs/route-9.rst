@@ -110,7 +110,7 @@ Its first detailed route (two passes, 23,013 and 6,480 markers) read
 -94.1 ps of setup once extracted, on the response crossbar's gate enables
 (port 0's at -94.1 ps) and three pins between 361 and 409 ps of slew. The
 ECO stage's detailed route needed nine passes (22,932, 5,985, 5,337, 617,
-109, 18, 1, 1, 0), about 80 minutes with a CI run beside it::
+109, 18, 1, 1, 0), and the stage took 93 minutes with a CI run beside it::
 
    routed   slow  setup wns   -94.1 ps, tns    -529.5 ps, hold wns   -28.6 ps, tns     -55.9 ps
    nets estimated after the slew repair: 212
