@@ -74,20 +74,54 @@ foreach inst [$block getInsts] {
 # (route-7's slew repair changed 147 nets). Slew too: at a margin of 10%,
 # sign-off read six pins of route-6 between 320 and 330 ps on long nets that
 # the repair had left alone.
+#
+# The slew repair itself reads the nets that it adds by the library's wire
+# load (EST-0027: the routed top has no placement estimate, and one would
+# replace the extracted wires), that is as bare pins. On route-10 it drove
+# 110 um of new wire with a BUFx2 (wire18144), which sign-off read at 41 fF
+# and 383 ps at the slow corner. Its two smallest buffers are therefore kept
+# from it, and it runs twice: the second round reads the first round's nets
+# through their estimates and mends what they break.
+#
+# Estimates of new nets over 20 um are scaled at the slow corner by the
+# routed-to-estimated wire ratio that route-9 and route-10 gave those nets:
+# about 1.3 over all of them and up to 2.0 on the repair's long two-pin
+# nets, routed around the old wires (the three nets of route-10's slew
+# misses read 1.7 to 2.0 times their estimate). Slew and setup are judged at the slow
+# corner, so the largest ratio, 2, stands there; hold is judged on the
+# estimates unscaled at the fast corner, where a shorter wire is the
+# pessimistic reading.
 set eco_slew_margin 20
 set eco_setup_margin 20
 set eco_hold_margin 4
 set eco_hold_setup_margin 10
+set eco_wire_factors {slow 2.0}
+set eco_slew_dont_use {}
+foreach vt $vt_tags {
+  lappend eco_slew_dont_use BUFx2_ASAP7_75t_$vt BUFx3_ASAP7_75t_$vt
+}
+set_dont_use [get_lib_cells $eco_slew_dont_use]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-set estimated [estimate_changed_nets $signatures]
+set estimated [estimate_changed_nets $signatures $eco_wire_factors]
 lappend report {*}[slack_lines slew]
 lappend report "nets estimated after the slew repair: $estimated"
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+unset_dont_use [get_lib_cells $eco_slew_dont_use]
+set estimated [estimate_changed_nets $signatures $eco_wire_factors]
+lappend report {*}[slack_lines slew2]
+lappend report "nets estimated after the second slew repair: $estimated"
+sta::redirect_file_begin $build_dir/reports/eco_estimated.txt
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
   -skip_buffer_removal -skip_gate_cloning
-set estimated [estimate_changed_nets $signatures]
+set estimated [estimate_changed_nets $signatures $eco_wire_factors]
 lappend report "nets estimated after the hold repair: $estimated"
+sta::redirect_file_append_begin $build_dir/reports/eco_estimated.txt
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
 
 # legalisation of new and resized cells alone
 set locked {}

@@ -59,8 +59,11 @@ proc iterm_xy {iterm} {
 # its resistance, the far side with the loads' pins, after O'Brien and
 # Savarino) and an Elmore delay to each load over its Manhattan distance from
 # the driver. The wire's length is its pins' half perimeter, 10% longer for
-# detours. Returns the number of nets annotated.
-proc estimate_changed_nets {before} {
+# detours. A net longer than long_um gets its wire scaled, at each corner
+# named in factors (corner factor ...), by that corner's factor, for the
+# detours that a net routed among the old wires takes. Returns the number of
+# nets annotated.
+proc estimate_changed_nets {before {factors {}} {long_um 20.0}} {
   lassign [signal_wire_rc] r_um c_um
   set models {}
   foreach net [[ord::get_db_block] getNets] {
@@ -114,24 +117,28 @@ proc estimate_changed_nets {before} {
     set length [expr {1.1 * (($xmax - $xmin) + ($ymax - $ymin)) + 0.5}]
     set wire_c [expr {$c_um * $length}]
     set wire_r [expr {$r_um * $length}]
-    set elmores {}
-    foreach entry $load_data {
-      lassign $entry load distance cap
-      # kohm x fF = ps
-      lappend elmores $load [expr {$r_um * $distance * ($c_um * $distance / 2.0 + $cap) + 1e-3}]
-    }
-    lappend models [list [iterm_name $driver] [expr {5.0 / 6.0 * $wire_c}] \
-      [expr {12.0 / 25.0 * $wire_r}] [expr {$wire_c / 6.0 + $load_cap}] $elmores]
+    lappend models [list [iterm_name $driver] $wire_c $wire_r $load_cap $length $load_data]
   }
   # A model set by command holds for the command's scene alone.
   set scene [sta::cmd_scene]
   foreach corner $::corners {
     sta::set_cmd_scene [sta::find_scene $corner]
+    set factor 1.0
+    if {[dict exists $factors $corner]} {
+      set factor [dict get $factors $corner]
+    }
     foreach model $models {
-      lassign $model driver c2 rpi c1 elmores
-      sta::set_pi_model $driver $c2 $rpi $c1
-      foreach {load elmore} $elmores {
-        sta::set_elmore $driver $load $elmore
+      lassign $model driver wire_c wire_r load_cap length load_data
+      set scale [expr {$length > $long_um ? $factor : 1.0}]
+      set wire_c [expr {$scale * $wire_c}]
+      set wire_r [expr {$scale * $wire_r}]
+      sta::set_pi_model $driver [expr {5.0 / 6.0 * $wire_c}] [expr {12.0 / 25.0 * $wire_r}] \
+        [expr {$wire_c / 6.0 + $load_cap}]
+      foreach entry $load_data {
+        lassign $entry load distance cap
+        set distance [expr {$scale * $distance}]
+        # kohm x fF = ps
+        sta::set_elmore $driver $load [expr {$r_um * $distance * ($c_um * $distance / 2.0 + $cap) + 1e-3}]
       }
     }
   }
