@@ -22,7 +22,7 @@ bus below it.
 
 ![Routed top level](doc/images/ccu_final.png)
 
-The routed top (run route-10, scaled as `make pictures` does): the five
+The routed top (run route-11, scaled as `make pictures` does): the five
 partitions as their abstracts, the north strip's port registers and
 crossbars above them, the south strip below, and the straps over all.
 
@@ -44,28 +44,31 @@ west edge, the MSHRs and the L2 link's logic beside them.
 The design is not signed off as a whole. Both partitions are: `signoff`
 says SIGNOFF PASS on the final layouts of the bank partition `ccu_bank`
 and the miss partition `ccu_miss`, on route-8's and again in release-1,
-the one-piece `make signoff` from a clean checkout of `91733a2`, equal in
-every figure to route-4's bank and route-7's miss partition (signoff-4,
-signoff-11). Release-1 did not reach the end: the machine ran out of
-memory during the top's ECO stage, with trials running beside it, so its
-top was not judged (see release-1).
+the `make signoff` of `91733a2` from a clean checkout, equal in every
+figure to route-4's bank and route-7's miss partition (signoff-4,
+signoff-11). Release-1 was stopped once, in the top's ECO stage, by the
+out-of-memory killer while trials ran beside it, and was resumed from that
+stage in the same folder; it then judged the top (SIGNOFF OPEN on slack,
+clocks, electrical and record, route-9's figures, since that commit has
+no swap stage) and ran every own check (see release-1).
 
-The top's last whole `signoff` run is signoff-13, on route-10: route-9's
-routed top with the new swap stage, which swaps cells on the routed
-database for the same cells at another threshold voltage, so that no pin
-or wire moves. Setup and hold are met at every corner and mode (+9.7 ps
-at SS, +2.75 ps of hold at FF) and the port registers stand within the
-50 ps window of the mean clock arrival; the run said SIGNOFF FAIL only
-because those two pending rows no longer had anything under them (now
-removed), because its folder had not judged the partitions (`levels`),
-and on the one class still open: 9 pins over the 320 ps slew limit at SS
-(worst 382.9 ps) and 1 at TT, the loads of wire buffers that the ECO
-stage sized for shorter wires than the router then laid. LVS, parasitics,
-IR drop, layout rules, gate-level simulation, equivalence, power and every
-other check pass. The own checks on route-10 (scan-5, targets-4, flat-6)
-pass scan shift and the reset check; the top's skew over all flops is
-115.4 ps against 100, and flat timing across the hierarchy misses hold by
-15.5 ps at FF on the ports' data registers.
+The top's last whole `signoff` run is signoff-14, on route-11: route-9's
+first route with the ECO stage of `5f75a8e`, which estimates the new
+long nets from the wires that route-10's new nets were given, and the
+swap stage, which swaps cells on the routed database for the same cells
+at another threshold voltage. It says SIGNOFF OPEN with 27 items passed
+and two open: `record` (no whole run has passed yet) and `electrical`,
+2 pins over the 320 ps slew limit (worst 363.6 ps at SS, 342.1 ps at FF),
+the far loads of two 106 to 119 um nets whose slew is lost in the wire
+behind the driver that the ECO stage gave them (9 pins on route-10).
+Setup and hold are met at every corner and mode (+5.5 ps at SS, +2.0 ps
+of hold at FF), the port registers stand within 47.3 ps of the mean clock
+arrival, and LVS, parasitics, IR drop, layout rules, gate-level
+simulation, equivalence, power, mutants and every other check pass. The
+own checks on route-10 (scan-5, targets-4, flat-6) pass scan shift and
+the reset check; the top's skew over all flops is 115.4 ps against 100,
+and flat timing across the hierarchy misses hold by 15.5 ps at FF on the
+ports' data registers.
 
 RTL freeze: the RTL of commit `868b8c2` (unchanged since) is frozen from the
 commit that adds this paragraph. The results of route-3 and route-4 call for no
@@ -92,7 +95,7 @@ the commit that adds the route-2 record, run route-3 the flow of commit
 `2328bab`, runs signoff-2 and signoff-3 read route-3's layouts, run route-4
 the flow of commits `3d4cd71` (bank, and the miss partition read by
 signoff-5), `4e4315c` (the miss partition's last ECO stage) and `4f5f85e`
-(top), and runs signoff-4 to signoff-6 read route-4's partition layouts. Run route-5 ran the flow of `8c2d796` on the top (its trial `2100fb5`), and signoff-7, scan-2, targets-1 and flat-3 read route-5's top with route-4's partitions. Run route-6 ran the flow of `a4ede08` on the top, and signoff-8, scan-3, targets-2 and flat-4 read route-6's top with route-4's partitions and the RTL of `881b7b3`; signoff-9 read route-4's partitions with that RTL. Signoff-10 read route-6's top with the bump feed of `ae2f53c`. Run route-7 ran the miss partition's ECO stage of `65ece8b`, read by signoff-11. Run route-8 rebuilt every level from an empty build folder with the flow of `deeaaa1` (partitions) and `7dfaee6` (top), and signoff-12, scan-4, targets-3 and flat-5 read route-8's layouts with the constraints of `f0192c3`. Run route-9 ran the flow of `51c1d76` on the top. Run release-1 is the one-piece `make signoff` of `91733a2` from a clean checkout, stopped in the top's ECO stage with its top equal to route-9's through the first detailed route. Run route-10 ran the swap and final stages of `f1dc859` on route-9's routed top, and signoff-13, scan-5, targets-4 and flat-6 read route-10's top with route-8's partitions (scan-5 with the clock-gate model of the commit that adds its record). Each names the run that made it, as listed in `runs/`.
+(top), and runs signoff-4 to signoff-6 read route-4's partition layouts. Run route-5 ran the flow of `8c2d796` on the top (its trial `2100fb5`), and signoff-7, scan-2, targets-1 and flat-3 read route-5's top with route-4's partitions. Run route-6 ran the flow of `a4ede08` on the top, and signoff-8, scan-3, targets-2 and flat-4 read route-6's top with route-4's partitions and the RTL of `881b7b3`; signoff-9 read route-4's partitions with that RTL. Signoff-10 read route-6's top with the bump feed of `ae2f53c`. Run route-7 ran the miss partition's ECO stage of `65ece8b`, read by signoff-11. Run route-8 rebuilt every level from an empty build folder with the flow of `deeaaa1` (partitions) and `7dfaee6` (top), and signoff-12, scan-4, targets-3 and flat-5 read route-8's layouts with the constraints of `f0192c3`. Run route-9 ran the flow of `51c1d76` on the top. Run release-1 is the `make signoff` of `91733a2` from a clean checkout, stopped once in the top's ECO stage and resumed from it, with its top equal to route-9's. Run route-10 ran the swap and final stages of `f1dc859` on route-9's routed top, and signoff-13, scan-5, targets-4 and flat-6 read route-10's top with route-8's partitions (scan-5 with the clock-gate model of the commit that adds its record). Run route-11 ran the ECO, swap and final stages of `5f75a8e` on route-9's first route of the top, and signoff-14 read it with route-8's partitions. Each names the run that made it, as listed in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -109,7 +112,7 @@ signoff-5), `4e4315c` (the miss partition's last ECO stage) and `4f5f85e`
 | Ordering loop, update register to in-range bit | met at SS | -41.2 ps flat, +4.6 ps at the top alone, +71.9 ps in the partition | flat-2, place-6 |
 | Top global-route overflow | 0 | 0 | place-6 |
 | Top setup and hold at global route, after repair (SS, FF) | no negative slack | -20.0 ps setup, -2.0 ps hold, no overflow (route-8 -13.3 ps, -0.4 ps) (missed) | route-9 |
-| Routed setup and hold, `ccu` (extracted) | no negative slack | +9.7 ps setup at SS, +2.75 ps hold at FF (sign-off's own timing; signoff-12 on route-8 -27.9 ps) | signoff-13 |
+| Routed setup and hold, `ccu` (extracted) | no negative slack | +5.5 ps setup at SS, +2.0 ps hold at FF (sign-off's own timing; signoff-13 on route-10 +9.7 ps, +2.75 ps) | signoff-14 |
 | Routed setup and hold, flat across the hierarchy | no negative slack | -6.4 ps setup at SS; hold -15.5 ps at FF and -10.8 ps at SS on the ports' data registers, -17.9 ps at FF in shift mode (missed; flat-5 on route-8 -44.0 ps setup, hold met) | flat-6 |
 | Utilization, banks | 52% | 53.3% | place-6 |
 | Utilization, miss partition | 54% | 54.5% | place-6 |
@@ -126,7 +129,7 @@ signoff-5), `4e4315c` (the miss partition's last ECO stage) and `4f5f85e`
 | Detailed-route violations | 0 | 0 bank, 0 miss, 0 top (sign-off's routing check) | signoff-4, signoff-11, signoff-12 |
 | Static IR drop inside a partition | 0.5% a rail | 0.34% bank, 0.33% miss | signoff-4, signoff-11 |
 | Static IR drop at the top, bumps 50 um apart | 2.0% a rail | VDD 1.41%, VSS 1.43%, each bump at the straps under its 16 um pad, on route-8's layout (2.24% and 2.45% with one point a bump, signoff-8) | signoff-12 |
-| Sign-off at every level | SIGNOFF PASS | `ccu_bank` and `ccu_miss` SIGNOFF PASS (again in release-1, same figures); top SIGNOFF FAIL, open on slew only (missed) | signoff-4, signoff-11, signoff-13 |
+| Sign-off at every level | SIGNOFF PASS | `ccu_bank` and `ccu_miss` SIGNOFF PASS (again in release-1, same figures); top SIGNOFF OPEN on 2 pins over the slew limit and the record row (missed) | signoff-4, signoff-11, signoff-14 |
 
 The die of place-6 is 389.232 x 187.11 um; with the partitions' origins on
 the top's tracks (route-1) it is 387.936 x 188.46 um, and with the banks'
@@ -174,20 +177,18 @@ placement results depend on them.
 
 ## Open items
 
-- The top is not signed off. Its last whole run (signoff-13, route-10)
-  leaves one class open, in `signoff/pending` with its figure: 9 pins over
-  the 320 ps slew limit at SS (worst `_23779_/B`, 382.9 ps) and 1 at TT
-  (338.1 ps). They hang on wire buffers that the ECO stage added: its
-  estimate of a new net's wire takes the half perimeter at the platform's
-  wire per micron, and route-9's new nets over 20 um came out with 1.34
-  times that capacitance, the two-pin ones about twice and the large
-  fan-out ones 3 to 4.4 times (route-10). The swap stage can't size a
-  driver up without a route. Next: estimate the ECO stage's new nets from
-  these routed figures, or keep its wire buffers to the sizes that carry
-  such a net.
-- The ECO stage's own reading stood 54 ps above the routed one on route-9
-  (19 ps on route-8), for the same reason; the swap stage now takes up
-  what is left on the routed wires.
+- The top is not signed off. Its last whole run (signoff-14, route-11)
+  leaves one class open, in `signoff/pending` with its figure: 2 pins over
+  the 320 ps slew limit at every corner (worst `_27629_/A`, 363.6 ps at SS;
+  `_23636_/B`, 342.1 ps at FF). Each is the far load of a 106 to 119 um net
+  from the south strip to the north strip that the ECO stage's slew repair
+  gave a strong driver at the near end (a BUFx4f and a BUFx16f); the slew
+  is lost in the wire itself, as its FF figure shows. Next: split such nets
+  half way in the ECO stage.
+- The ECO stage's estimate of its new nets now errs on the safe side at
+  the slow corner (-141.7 ps on the estimates, -58.1 ps once routed, on
+  route-11), so its setup repair sizes more cells than the route needs;
+  the swap stage takes up what is left on the routed wires (+5.5 ps).
 - The top's skew over all flops, 115.4 ps against 100 (targets-4,
   route-10; 106.3 ps on route-8).
 - Flat timing of the routed levels (flat-6, route-10): setup -6.4 ps at SS
@@ -197,8 +198,9 @@ placement results depend on them.
   stage; shift mode -17.9 ps of hold at FF. Flat hold was met on route-8.
 - The update registers placed at the miss partition's pins (route-9) stand
   45 ps early on the south trunk's leaves; the swap stage's slowest leaf
-  buffers bring them to 49.3 ps of the mean at SS against 50, a thin
-  margin that the clock-tree stage should take up instead.
+  buffers bring them to 49.3 ps of the mean at SS against 50 (route-10;
+  47.3 ps at sign-off on route-11), a thin margin that the clock-tree stage
+  should take up instead.
 - The spread between global routes of near-identical inputs (-13.3 to
   -39.9 ps on route-8 and its trials) is larger than most single changes.
 - Surviving partition mutants: bank 28 and 107, miss 5, 6, 25, 100, 104 and
@@ -208,6 +210,7 @@ placement results depend on them.
   catches it.
 - One mutant of the top's draw survives (bit 7 of `l2_req_data` in idle
   cycles, where the word is undefined; signoff-7, signoff-12).
-- `make signoff` has not yet run to its end in one piece: release-1 judged
-  both partitions (SIGNOFF PASS) and stopped in the top's ECO stage, killed
-  for lack of memory while trials ran beside it.
+- `make signoff` has run once (release-1, `91733a2`), stopped by the
+  out-of-memory killer in the top's ECO stage while trials ran beside it and
+  resumed from that stage; it has not yet run to its end without a stop,
+  nor with the swap stage and the ECO stage of `5f75a8e`.
