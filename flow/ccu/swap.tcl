@@ -210,6 +210,163 @@ foreach inst [$block getInsts] {
 lappend report "clock gates tried: $gates_tried, swapped: $gate_swaps"
 lappend report {*}[slack_lines gates]
 
+# partitions clocked early
+# The clock skew over all flops of the block, the top's and the
+# partitions', is held to 100 ps. A partition's flops stand at its clock
+# pin's arrival plus their latency inside it, which its timing view's
+# latency file gives; the earliest of them set route-11's skew (117.2 ps,
+# u_bank0's flops at 431.4 ps against a spare flop at 548.6 ps). Each
+# partition whose earliest flops stand more than the skew limit less the
+# margin before the latest flop of the block gets the buffers that clock
+# it alone at the slowest voltage, one at a time from its pin back, each
+# kept where setup and hold stay met, or no worse where they miss, until
+# its flops are late enough. Arrivals are read as the skew check reads
+# them, without derates: the derated arrivals are scaled by the ratio that
+# the partition's pin shows between the two.
+set skew_limit_ps 100.0
+set skew_margin_ps 4.0
+
+# clock arrival in ps from the clk port, derated as the constraints say
+proc clock_arrival_ps {pin} {
+  expr {([get_property $pin arrival_max_rise] - [get_property [sta::find_pin clk] arrival_max_rise])}
+}
+
+# the latest flop of the top itself, in ps, derated
+proc latest_top_flop_ps {} {
+  set latest 0.0
+  foreach pin [sta::all_registers -clock_pins -clock [get_clocks clk]] {
+    set cell [get_property [$pin instance] ref_name]
+    if {![string match ICG* $cell] && ![[[ord::get_db] findMaster $cell] isBlock]} {
+      set latest [expr {max($latest, [clock_arrival_ps $pin])}]
+    }
+  }
+  return $latest
+}
+
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $partitions} {
+    dict set partition_pins [$inst getName] [list $inst [sta::find_pin [$inst getName]/clk]]
+  }
+}
+# derated arrivals against arrivals without derates
+set derated {}
+dict for {name entry} $partition_pins {
+  dict set derated $name [clock_arrival_ps [lindex $entry 1]]
+}
+set derated_latest [latest_top_flop_ps]
+unset_timing_derate
+set scale {}
+dict for {name entry} $partition_pins {
+  dict set scale $name [expr {[clock_arrival_ps [lindex $entry 1]] / [dict get $derated $name]}]
+}
+set latest [latest_top_flop_ps]
+set latest_scale [expr {$latest / $derated_latest}]
+read_constraints
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+limit_partition_pin_slew
+
+# the latest flop of the block, partitions' flops counted, without derates
+set latest [expr {[latest_top_flop_ps] * $latest_scale}]
+dict for {name entry} $partition_pins {
+  lassign $entry inst pin
+  lassign [partition_latency [[$inst getMaster] getName] slow] early mean late
+  set latest [expr {max($latest, [clock_arrival_ps $pin] * [dict get $scale $name] + $late)}]
+}
+set partition_swaps 0
+dict for {name entry} $partition_pins {
+  lassign $entry inst pin
+  lassign [partition_latency [[$inst getMaster] getName] slow] early mean late
+  set goal [expr {$latest - ($skew_limit_ps - $skew_margin_ps) - $early}]
+  set start [expr {[clock_arrival_ps $pin] * [dict get $scale $name]}]
+  set swapped 0
+  foreach buffer [own_clock_buffers $inst clk] {
+    if {[clock_arrival_ps $pin] * [dict get $scale $name] >= $goal} {
+      break
+    }
+    if {[string match *_$slowest_vt [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set before [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [hold_slack]]
+    set old [swap_vt $buffer $slowest_vt]
+    set after [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [hold_slack]]
+    if {[lindex $after 0] < min(0.0, [lindex $before 0])
+        || [lindex $after 1] < [lindex $before 1]
+        || [lindex $after 2] < min(0.0, [lindex $before 2])} {
+      swap_master $buffer $old
+    } else {
+      incr swapped
+    }
+  }
+  incr partition_swaps $swapped
+  lappend report [format "partition %s: flops from %.1f ps, goal %.1f ps, %d clock buffers slowed, now from %.1f ps" \
+    $name [expr {$start + $early}] [expr {$goal + $early}] $swapped \
+    [expr {[clock_arrival_ps $pin] * [dict get $scale $name] + $early}]]
+}
+lappend report [format "latest flop of the block %.1f ps; partition clock buffers slowed: %d" \
+  $latest $partition_swaps]
+lappend report {*}[slack_lines partitions]
+
+# Where a partition can't be clocked later without a setup miss (route-11's
+# u_bank3, whose responses feed port 3's crossbar on the worst path), the
+# top's latest flops are clocked earlier instead: the leaf buffers of flops
+# later than the earliest flop of the block plus the limit less the margin
+# take the fastest voltage, and then the buffers that drive them alone,
+# each kept where setup and hold stay met, or no worse where they miss.
+set earliest 1e9
+dict for {name entry} $partition_pins {
+  lassign $entry inst pin
+  lassign [partition_latency [[$inst getMaster] getName] slow] early mean late
+  set earliest [expr {min($earliest, [clock_arrival_ps $pin] * [dict get $scale $name] + $early)}]
+}
+set top_flops {}
+foreach pin [sta::all_registers -clock_pins -clock [get_clocks clk]] {
+  set cell [get_property [$pin instance] ref_name]
+  if {![string match ICG* $cell] && ![[[ord::get_db] findMaster $cell] isBlock]} {
+    lappend top_flops $pin
+    set earliest [expr {min($earliest, [clock_arrival_ps $pin] * $latest_scale)}]
+  }
+}
+set late_goal [expr {$earliest + $skew_limit_ps - $skew_margin_ps}]
+set late_leaves {}
+foreach pin $top_flops {
+  if {[clock_arrival_ps $pin] * $latest_scale > $late_goal} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        dict set late_leaves [[$iterm getInst] getName] 1
+      }
+    }
+  }
+}
+set late_swaps 0
+foreach name [dict keys $late_leaves] {
+  set leaf [$block findInst $name]
+  foreach buffer [list $leaf {*}[own_clock_buffers $leaf A]] {
+    if {[string match *_$fastest_vt [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set before [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [hold_slack]]
+    set old [swap_vt $buffer $fastest_vt]
+    set after [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [hold_slack]]
+    if {[lindex $after 0] < min(0.0, [lindex $before 0])
+        || [lindex $after 1] < [lindex $before 1]
+        || [lindex $after 2] < min(0.0, [lindex $before 2])} {
+      swap_master $buffer $old
+    } else {
+      incr late_swaps
+    }
+  }
+}
+set latest 0.0
+foreach pin $top_flops {
+  set latest [expr {max($latest, [clock_arrival_ps $pin] * $latest_scale)}]
+}
+lappend report [format "earliest flop of the block %.1f ps, goal for the latest %.1f ps: %d leaves, %d clock buffers sped up, latest top flop now %.1f ps" \
+  $earliest $late_goal [dict size $late_leaves] $late_swaps $latest]
+lappend report {*}[slack_lines late]
+
 # port registers far from the clock's mean arrival
 # Sign-off holds every register that a port reaches, or that reaches a
 # port, within the port budget's window of the mean clock arrival over all
