@@ -100,6 +100,9 @@ set eco_slew_dont_use {}
 foreach vt $vt_tags {
   lappend eco_slew_dont_use BUFx2_ASAP7_75t_$vt BUFx3_ASAP7_75t_$vt
 }
+set split [split_wire_limited_nets $partition_pin_slew_ps $eco_slew_margin 80 40 \
+  BUFx4f_ASAP7_75t_$primary_vt]
+lappend report "nets split half way for the slew lost in their wires: $split"
 set_dont_use [get_lib_cells $eco_slew_dont_use]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 set estimated [estimate_changed_nets $signatures $eco_wire_factors]

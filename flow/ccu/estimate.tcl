@@ -145,3 +145,106 @@ proc estimate_changed_nets {before {factors {}} {long_um 20.0}} {
   sta::set_cmd_scene $scene
   return [llength $models]
 }
+
+# block instances' outlines, in microns: {name xmin ymin xmax ymax}
+proc block_outlines {} {
+  set outlines {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend outlines [list [$inst getName] [microns [$box xMin]] [microns [$box yMin]] \
+        [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+  return $outlines
+}
+
+# A point inside a block's outline is moved to the nearer of the outline's
+# sides in x, 1 um outside it, where the channels between the blocks are.
+proc outside_blocks {x y outlines} {
+  foreach outline $outlines {
+    lassign $outline name xmin ymin xmax ymax
+    if {$x > $xmin && $x < $xmax && $y > $ymin && $y < $ymax} {
+      if {$x - $xmin < $xmax - $x} {
+        set x [expr {$xmin - 1.0}]
+      } else {
+        set x [expr {$xmax + 1.0}]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# Nets whose slew is lost in the wire
+# A long net's slew at its far loads is set by the wire's own resistance and
+# capacitance, which grow with its length, so a stronger driver mends little:
+# on route-11 a BUFx16f that the slew repair put at the driver of a 106 um
+# net (wire18143) still left 348 ps at its load at SS. Each net with a load
+# over the limit less the margin, at the slow corner on the extracted wires,
+# whose wire adds more than wire_ps to the driver's slew and whose load lies
+# more than long_um from the driver, gets a buffer half way between the
+# driver and its loads' centre, which drives all the loads. Constant nets
+# are left out. Returns the number of nets split.
+proc split_wire_limited_nets {limit_ps margin_percent wire_ps long_um buffer_cell} {
+  set block [ord::get_db_block]
+  set_max_transition [expr {$limit_ps * (100 - $margin_percent) / 100.0}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes slow
+  set text [sta::redirect_string_end]
+  set_max_transition $limit_ps [current_design]
+  set candidates {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> name slew]} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "" || [$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set sta_net [$pin net]
+      set net [sta::sta_to_db_net $sta_net]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || [llength [$net getBTerms]] > 0
+          || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set driver_pin [sta::find_pin [iterm_name $driver]]
+      set driver_slew [get_property $driver_pin slew_max]
+      lassign [iterm_xy $driver] dx dy
+      lassign [iterm_xy [sta::sta_to_db_pin $pin]] lx ly
+      if {$slew - $driver_slew > $wire_ps && abs($lx - $dx) + abs($ly - $dy) > $long_um} {
+        dict set candidates [$net getName] [list $net $sta_net $driver]
+      }
+    }
+  }
+  set outlines [block_outlines]
+  set split 0
+  dict for {name entry} $candidates {
+    lassign $entry net sta_net driver
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [iterm_xy $iterm] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr count
+      }
+    }
+    lassign [iterm_xy $driver] dx dy
+    set x [expr {($dx + $sx / $count) / 2.0}]
+    set y [expr {($dy + $sy / $count) / 2.0}]
+    lassign [outside_blocks $x $y $outlines] x y
+    insert_buffer -buffer_cell $buffer_cell -net $sta_net -location [list $x $y] \
+      -buffer_name eco_split_$split
+    incr split
+  }
+  return $split
+}
