@@ -22,7 +22,7 @@ bus below it.
 
 ![Routed top level](doc/images/ccu_final.png)
 
-The routed top (run route-11, scaled as `make pictures` does): the five
+The routed top (run route-12, scaled as `make pictures` does): the five
 partitions as their abstracts, the north strip's port registers and
 crossbars above them, the south strip below, and the straps over all.
 
@@ -52,23 +52,25 @@ stage in the same folder; it then judged the top (SIGNOFF OPEN on slack,
 clocks, electrical and record, route-9's figures, since that commit has
 no swap stage) and ran every own check (see release-1).
 
-The top's last whole `signoff` run is signoff-14, on route-11: route-9's
-first route with the ECO stage of `5f75a8e`, which estimates the new
-long nets from the wires that route-10's new nets were given, and the
-swap stage, which swaps cells on the routed database for the same cells
-at another threshold voltage. It says SIGNOFF OPEN with 27 items passed
-and two open: `record` (no whole run has passed yet) and `electrical`,
-2 pins over the 320 ps slew limit (worst 363.6 ps at SS, 342.1 ps at FF),
-the far loads of two 106 to 119 um nets whose slew is lost in the wire
-behind the driver that the ECO stage gave them (9 pins on route-10).
-Setup and hold are met at every corner and mode (+5.5 ps at SS, +2.0 ps
-of hold at FF), the port registers stand within 47.3 ps of the mean clock
-arrival, and LVS, parasitics, IR drop, layout rules, gate-level
-simulation, equivalence, power, mutants and every other check pass. The
-own checks on route-10 (scan-5, targets-4, flat-6) pass scan shift and
-the reset check; the top's skew over all flops is 115.4 ps against 100,
-and flat timing across the hierarchy misses hold by 15.5 ps at FF on the
-ports' data registers.
+The top's last whole `signoff` run is signoff-15, on route-12: route-9's
+first route with the ECO stage of `7ec8665`, which splits long nets whose
+slew is lost in the wire and estimates its new nets from the routed wires
+of earlier runs, and the swap stage of `db92e69`, which swaps cells on the
+routed database for the same cells at another threshold voltage. No pin
+is over the slew limit any more (2 on route-11, 9 on route-10): setup,
+hold, slew, capacitance and the port window are met at every corner and
+mode (+7.6 ps setup at SS, +2.0 ps hold at FF, port registers within
+49.7 ps of the mean), and LVS, parasitics, IR drop, layout rules, routing,
+power, mutants and coverage pass. The run says SIGNOFF FAIL for reasons
+outside the design: the electrical pending row had nothing left under it
+(now removed), and size, equivalence and part of gate-level simulation
+could not run because that trial's build folder lacked the top's
+synthesized netlist. The top is therefore not signed off yet; `record`
+stays open until a whole run passes. The own checks on route-12 (scan-6,
+targets-5, flat-7) pass scan shift and the reset check; the top's skew
+over all flops is 105.8 ps against 100, and flat timing across the
+hierarchy meets setup and misses hold by 15.0 ps at FF on the ports'
+data registers.
 
 RTL freeze: the RTL of commit `868b8c2` (unchanged since) is frozen from the
 commit that adds this paragraph. The results of route-3 and route-4 call for no
@@ -95,7 +97,7 @@ the commit that adds the route-2 record, run route-3 the flow of commit
 `2328bab`, runs signoff-2 and signoff-3 read route-3's layouts, run route-4
 the flow of commits `3d4cd71` (bank, and the miss partition read by
 signoff-5), `4e4315c` (the miss partition's last ECO stage) and `4f5f85e`
-(top), and runs signoff-4 to signoff-6 read route-4's partition layouts. Run route-5 ran the flow of `8c2d796` on the top (its trial `2100fb5`), and signoff-7, scan-2, targets-1 and flat-3 read route-5's top with route-4's partitions. Run route-6 ran the flow of `a4ede08` on the top, and signoff-8, scan-3, targets-2 and flat-4 read route-6's top with route-4's partitions and the RTL of `881b7b3`; signoff-9 read route-4's partitions with that RTL. Signoff-10 read route-6's top with the bump feed of `ae2f53c`. Run route-7 ran the miss partition's ECO stage of `65ece8b`, read by signoff-11. Run route-8 rebuilt every level from an empty build folder with the flow of `deeaaa1` (partitions) and `7dfaee6` (top), and signoff-12, scan-4, targets-3 and flat-5 read route-8's layouts with the constraints of `f0192c3`. Run route-9 ran the flow of `51c1d76` on the top. Run release-1 is the `make signoff` of `91733a2` from a clean checkout, stopped once in the top's ECO stage and resumed from it, with its top equal to route-9's. Run route-10 ran the swap and final stages of `f1dc859` on route-9's routed top, and signoff-13, scan-5, targets-4 and flat-6 read route-10's top with route-8's partitions (scan-5 with the clock-gate model of the commit that adds its record). Run route-11 ran the ECO, swap and final stages of `5f75a8e` on route-9's first route of the top, and signoff-14 read it with route-8's partitions. Each names the run that made it, as listed in `runs/`.
+(top), and runs signoff-4 to signoff-6 read route-4's partition layouts. Run route-5 ran the flow of `8c2d796` on the top (its trial `2100fb5`), and signoff-7, scan-2, targets-1 and flat-3 read route-5's top with route-4's partitions. Run route-6 ran the flow of `a4ede08` on the top, and signoff-8, scan-3, targets-2 and flat-4 read route-6's top with route-4's partitions and the RTL of `881b7b3`; signoff-9 read route-4's partitions with that RTL. Signoff-10 read route-6's top with the bump feed of `ae2f53c`. Run route-7 ran the miss partition's ECO stage of `65ece8b`, read by signoff-11. Run route-8 rebuilt every level from an empty build folder with the flow of `deeaaa1` (partitions) and `7dfaee6` (top), and signoff-12, scan-4, targets-3 and flat-5 read route-8's layouts with the constraints of `f0192c3`. Run route-9 ran the flow of `51c1d76` on the top. Run release-1 is the `make signoff` of `91733a2` from a clean checkout, stopped once in the top's ECO stage and resumed from it, with its top equal to route-9's. Run route-10 ran the swap and final stages of `f1dc859` on route-9's routed top, and signoff-13, scan-5, targets-4 and flat-6 read route-10's top with route-8's partitions (scan-5 with the clock-gate model of the commit that adds its record). Run route-11 ran the ECO, swap and final stages of `5f75a8e` on route-9's first route of the top, and signoff-14 read it with route-8's partitions. Run route-12 ran the ECO stage of `7ec8665` and the swap stage of `db92e69` on the same first route, and signoff-15, scan-6, targets-5 and flat-7 read it with route-8's partitions. Each names the run that made it, as listed in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -112,24 +114,24 @@ signoff-5), `4e4315c` (the miss partition's last ECO stage) and `4f5f85e`
 | Ordering loop, update register to in-range bit | met at SS | -41.2 ps flat, +4.6 ps at the top alone, +71.9 ps in the partition | flat-2, place-6 |
 | Top global-route overflow | 0 | 0 | place-6 |
 | Top setup and hold at global route, after repair (SS, FF) | no negative slack | -20.0 ps setup, -2.0 ps hold, no overflow (route-8 -13.3 ps, -0.4 ps) (missed) | route-9 |
-| Routed setup and hold, `ccu` (extracted) | no negative slack | +5.5 ps setup at SS, +2.0 ps hold at FF (sign-off's own timing; signoff-13 on route-10 +9.7 ps, +2.75 ps) | signoff-14 |
-| Routed setup and hold, flat across the hierarchy | no negative slack | -6.4 ps setup at SS; hold -15.5 ps at FF and -10.8 ps at SS on the ports' data registers, -17.9 ps at FF in shift mode (missed; flat-5 on route-8 -44.0 ps setup, hold met) | flat-6 |
+| Routed setup and hold, `ccu` (extracted) | no negative slack | +7.6 ps setup at SS, +2.0 ps hold at FF (sign-off's own timing; signoff-14 on route-11 +5.5 ps, +2.0 ps) | signoff-15 |
+| Routed setup and hold, flat across the hierarchy | no negative slack | setup met at SS in both modes; hold -0.9 ps at SS (a bank's fill-done into the fill stage) and -15.0 ps at FF on the ports' data registers from the schedulers' inputs, -17.2 ps at FF in shift mode (missed; flat-6 on route-10 -6.4 ps setup, -15.5 ps hold) | flat-7 |
 | Utilization, banks | 52% | 53.3% | place-6 |
 | Utilization, miss partition | 54% | 54.5% | place-6 |
 | Channels between partitions | at most 12 um | 11.99 um | place-6 |
-| Spare cells, share of instances | at least 2% | 2.45% bank, 2.62% miss, 2.70% top | targets-3, targets-4 |
+| Spare cells, share of instances | at least 2% | 2.45% bank, 2.62% miss, 2.70% top | targets-3, targets-5 |
 | Spare cells, farthest point from a type | at most 20 um | 19.84 um bank, 16.72 um miss, 17.12 um top | targets-3 |
-| Scan chains | 24, four a level | 24 stitched, every flop on a chain, shift passes on the final netlists | place-6, scan-5 |
-| Control outputs after reset (four-state) | never unknown | 18 of 18 known on the final netlists | scan-5 |
-| SLVT share of cells | at most 25% | 9.3% bank, 12.3% miss, 8.6% top | targets-3, targets-4 |
+| Scan chains | 24, four a level | 24 stitched, every flop on a chain, shift passes on the final netlists | place-6, scan-6 |
+| Control outputs after reset (four-state) | never unknown | 18 of 18 known on the final netlists | scan-6 |
+| SLVT share of cells | at most 25% | 9.3% bank, 12.3% miss, 8.7% top | targets-3, targets-5 |
 | Clock insertion delay in a partition, skew | at most 350 ps, 100 ps | 271.1 ps, 38.4 ps bank; 287.8 ps, 58.6 ps miss (flops, SS) | targets-3 |
-| Clock insertion delay at the top, skew | at most 595 ps, 100 ps | 548.5 ps, 115.4 ps on the routed top (SS, no derates; skew missed, earliest a bank flop through its view at 433.1 ps, latest a spare flop; route-8 106.3 ps) | targets-4 |
+| Clock insertion delay at the top, skew | at most 595 ps, 100 ps | 544.0 ps, 105.8 ps on the routed top (SS, no derates; skew missed, earliest `u_bank3`'s flops through its view at 438.2 ps, latest a spare flop at the south trunk's end; route-10 115.4 ps) | targets-5 |
 | Routed setup and hold, `ccu_bank` (extracted) | no negative slack | +1.7 ps setup, +4.1 ps hold (sign-off's own timing) | signoff-4 |
 | Routed setup and hold, `ccu_miss` (extracted) | no negative slack | +33.5 ps setup, +2.6 ps hold (sign-off's own timing) | signoff-11 |
 | Detailed-route violations | 0 | 0 bank, 0 miss, 0 top (sign-off's routing check) | signoff-4, signoff-11, signoff-12 |
 | Static IR drop inside a partition | 0.5% a rail | 0.34% bank, 0.33% miss | signoff-4, signoff-11 |
 | Static IR drop at the top, bumps 50 um apart | 2.0% a rail | VDD 1.41%, VSS 1.43%, each bump at the straps under its 16 um pad, on route-8's layout (2.24% and 2.45% with one point a bump, signoff-8) | signoff-12 |
-| Sign-off at every level | SIGNOFF PASS | `ccu_bank` and `ccu_miss` SIGNOFF PASS (again in release-1, same figures); top SIGNOFF OPEN on 2 pins over the slew limit and the record row (missed) | signoff-4, signoff-11, signoff-14 |
+| Sign-off at every level | SIGNOFF PASS | `ccu_bank` and `ccu_miss` SIGNOFF PASS (again in release-1, same figures); top: every design check met, SIGNOFF FAIL on a stale pending row and three checks that lacked the synthesized netlist in the run's folder, record open (missed) | signoff-4, signoff-11, signoff-15 |
 
 The die of place-6 is 389.232 x 187.11 um; with the partitions' origins on
 the top's tracks (route-1) it is 387.936 x 188.46 um, and with the banks'
@@ -177,29 +179,29 @@ placement results depend on them.
 
 ## Open items
 
-- The top is not signed off. Its last whole run (signoff-14, route-11)
-  leaves one class open, in `signoff/pending` with its figure: 2 pins over
-  the 320 ps slew limit at every corner (worst `_27629_/A`, 363.6 ps at SS;
-  `_23636_/B`, 342.1 ps at FF). Each is the far load of a 106 to 119 um net
-  from the south strip to the north strip that the ECO stage's slew repair
-  gave a strong driver at the near end (a BUFx4f and a BUFx16f); the slew
-  is lost in the wire itself, as its FF figure shows. Next: split such nets
-  half way in the ECO stage.
-- The ECO stage's estimate of its new nets now errs on the safe side at
-  the slow corner (-141.7 ps on the estimates, -58.1 ps once routed, on
-  route-11), so its setup repair sizes more cells than the route needs;
-  the swap stage takes up what is left on the routed wires (+5.5 ps).
-- The top's skew over all flops, 115.4 ps against 100 (targets-4,
-  route-10; 106.3 ps on route-8).
-- Flat timing of the routed levels (flat-6, route-10): setup -6.4 ps at SS
-  (-44.0 ps on route-8); hold misses by 15.5 ps at FF on the ports' data
-  registers from the schedulers' inputs, which the top's own timing reads
-  as met, and by 1.7 ps from the banks' fill-done outputs into the fill
-  stage; shift mode -17.9 ps of hold at FF. Flat hold was met on route-8.
+- The ECO stage's estimate of its new nets errs on the safe side at the
+  slow corner (-141.7 ps on the estimates, -75.6 ps once routed, on
+  route-12), so its setup repair sizes more cells than the route needs; the
+  swap stage takes up what is left on the routed wires (+7.6 ps).
+- The ECO stage's slew-repair buffers can land on the tie nets of the
+  partitions' `bank_id` pins, which never switch (their slew reads up to
+  994 ps and sign-off does not count them); the stages' reports list them.
+- The top's skew over all flops, 105.8 ps against 100 (targets-5,
+  route-12; 115.4 ps on route-10). The swap stage clocks `u_bank0` and
+  `u_miss` later and the latest top flops earlier; `u_bank3` can't be
+  clocked later without a setup or hold loss on port 3's response path,
+  and the latest flops are spare flops at the south trunk's far end, on a
+  trunk shared with the earliest top flops. Next: balance the south trunk
+  in the clock-tree stage.
+- Flat timing of the routed levels (flat-7, route-12): setup met; hold
+  misses by 15.0 ps at FF on the ports' data registers from the
+  schedulers' inputs, which the top's own timing reads as met, and by
+  0.9 ps at SS from a bank's fill-done outputs into the fill stage; shift
+  mode -17.2 ps of hold at FF. Flat hold was met on route-8.
 - The update registers placed at the miss partition's pins (route-9) stand
   45 ps early on the south trunk's leaves; the swap stage's slowest leaf
-  buffers bring them to 49.3 ps of the mean at SS against 50 (route-10;
-  47.3 ps at sign-off on route-11), a thin margin that the clock-tree stage
+  buffers bring them to 49.7 ps of the mean at SS against 50 in the stage's
+  own reading on route-12 (47.3 ps at sign-off on route-11), a thin margin that the clock-tree stage
   should take up instead.
 - The spread between global routes of near-identical inputs (-13.3 to
   -39.9 ps on route-8 and its trials) is larger than most single changes.
@@ -213,4 +215,4 @@ placement results depend on them.
 - `make signoff` has run once (release-1, `91733a2`), stopped by the
   out-of-memory killer in the top's ECO stage while trials ran beside it and
   resumed from that stage; it has not yet run to its end without a stop,
-  nor with the swap stage and the ECO stage of `5f75a8e`.
+  nor with the ECO stage of `7ec8665` and the swap stage.
