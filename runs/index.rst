@@ -877,9 +877,20 @@ standard-cell area of the level, macros excluded.
      - 
      - 0
      - 5,341.9
+   * - signoff-16
+     - 2026-12-24
+     - ``7ec8665``
+     - ``ccu``
+     - sign-off on route-12 with ``--record``: SIGNOFF PASS
+     - +7.6
+     - 0
+     - +1.9
+     - 
+     - 0
+     - 5,341.9
 
 Records: function-1, mutants-1 (with mutants-2), place-2, place-3, place-4
-(with place-5), flat-1 (with flat-2), route-1, signoff-1, eco-1, route-2, route-3, signoff-2, signoff-3, route-4, signoff-4, signoff-5, signoff-6, route-5, signoff-7 (scan-2, targets-1 and flat-3 are in route-5's), route-6, signoff-8 (scan-3, targets-2 and flat-4 are in signoff-8's), signoff-9, signoff-10, route-7, signoff-11, route-8, signoff-12 (scan-4, targets-3 and flat-5 are in signoff-12's), route-9, route-10, signoff-13 (scan-5, targets-4 and flat-6 are in signoff-13's), release-1, route-11, signoff-14, route-12, signoff-15 (scan-6, targets-5 and flat-7 are in route-12's). place-6 repeats place-5 on the RTL of
+(with place-5), flat-1 (with flat-2), route-1, signoff-1, eco-1, route-2, route-3, signoff-2, signoff-3, route-4, signoff-4, signoff-5, signoff-6, route-5, signoff-7 (scan-2, targets-1 and flat-3 are in route-5's), route-6, signoff-8 (scan-3, targets-2 and flat-4 are in signoff-8's), signoff-9, signoff-10, route-7, signoff-11, route-8, signoff-12 (scan-4, targets-3 and flat-5 are in signoff-12's), route-9, route-10, signoff-13 (scan-5, targets-4 and flat-6 are in signoff-13's), release-1, route-11, signoff-14, route-12, signoff-15 (scan-6, targets-5 and flat-7 are in route-12's), signoff-16. place-6 repeats place-5 on the RTL of
 flat-2. The logs of synth-1 and place-1 were not kept, so their figures can't be read again.
 synth-1 set ``MSHR_ENTRIES`` to 24 (19,433 cells against 24,924 at 32).
 place-1 placed the top on stand-in abstracts of the partitions, before their

@@ -35,6 +35,6 @@ windows), static IR drop 1.41% on VDD and 1.43% on VSS, power 230.8 mW,
 mutants 29 of 30 (the survivor of signoff-7), coverage 100% and the
 partitions' runs under ``levels``.
 
-A second whole run in the same folder with the netlist in place, with
-``--record`` and without the two pending rows of the top, was started after
-this record was written.
+The next whole run, in the same folder with the netlist in place, with
+``--record`` and without the top's pending rows, is signoff-16: SIGNOFF
+PASS.

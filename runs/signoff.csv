@@ -1,4 +1,20 @@
 name,figure,value
+ccu,bench_hit_latency_max,11
+ccu,bench_hits_per_cycle,3.977
+ccu,bench_hits_per_cycle_raw,3.709
+ccu,cell_area_um2,5341.86
+ccu,core_area_um2,73651.9
+ccu,die_area_um2,73863.5
+ccu,excepted_endpoints,700
+ccu,exceptions,11
+ccu,hold_slack_ns,0.001897
+ccu,max_delays_ns,1
+ccu,period_ns,1
+ccu,power_mw,230.809
+ccu,setup_slack_ns,0.007557
+ccu,synth_cells,22996
+ccu,timed_endpoints,31934
+ccu,wire_length_um,692226
 ccu_bank,bench_hit_latency_max,11
 ccu_bank,bench_hits_per_cycle,3.977
 ccu_bank,bench_hits_per_cycle_raw,3.709

@@ -41,7 +41,8 @@ west edge, the MSHRs and the L2 link's logic beside them.
 
 ## Status
 
-The design is not signed off as a whole. Both partitions are: `signoff`
+Every level is signed off: `signoff` says SIGNOFF PASS on the top `ccu`
+(signoff-16, on route-12) and on both partitions. For the partitions it
 says SIGNOFF PASS on the final layouts of the bank partition `ccu_bank`
 and the miss partition `ccu_miss`, on route-8's and again in release-1,
 the `make signoff` of `91733a2` from a clean checkout, equal in every
@@ -52,25 +53,25 @@ stage in the same folder; it then judged the top (SIGNOFF OPEN on slack,
 clocks, electrical and record, route-9's figures, since that commit has
 no swap stage) and ran every own check (see release-1).
 
-The top's last whole `signoff` run is signoff-15, on route-12: route-9's
-first route with the ECO stage of `7ec8665`, which splits long nets whose
-slew is lost in the wire and estimates its new nets from the routed wires
-of earlier runs, and the swap stage of `db92e69`, which swaps cells on the
-routed database for the same cells at another threshold voltage. No pin
-is over the slew limit any more (2 on route-11, 9 on route-10): setup,
-hold, slew, capacitance and the port window are met at every corner and
-mode (+7.6 ps setup at SS, +2.0 ps hold at FF, port registers within
-49.7 ps of the mean), and LVS, parasitics, IR drop, layout rules, routing,
-power, mutants and coverage pass. The run says SIGNOFF FAIL for reasons
-outside the design: the electrical pending row had nothing left under it
-(now removed), and size, equivalence and part of gate-level simulation
-could not run because that trial's build folder lacked the top's
-synthesized netlist. The top is therefore not signed off yet; `record`
-stays open until a whole run passes. The own checks on route-12 (scan-6,
-targets-5, flat-7) pass scan shift and the reset check; the top's skew
-over all flops is 105.8 ps against 100, and flat timing across the
-hierarchy meets setup and misses hold by 15.0 ps at FF on the ports'
-data registers.
+The top's SIGNOFF PASS is signoff-16, on route-12: route-9's first route
+with the ECO stage of `7ec8665`, which splits long nets whose slew is lost
+in the wire and estimates its new nets from the routed wires of earlier
+runs, and the swap stage of `db92e69`, which swaps cells on the routed
+database for the same cells at another threshold voltage. Setup, hold,
+slew, capacitance and the port window are met at every corner and mode
+(+7.6 ps setup at SS, +1.9 ps hold, no pin over the slew limit, port
+registers within 49.7 ps of the mean at SS and 49.99 ps at TT against
+50), and every other check passes; the run wrote the top's figures to
+`runs/signoff.csv`. Its margins are thin: the port window at TT, and a
+worst slew of 320.0 ps at SS. Signoff-15 judged the same layout first and
+said SIGNOFF FAIL only on a pending row with nothing left under it and on
+three checks that found no synthesized netlist in that trial's folder.
+These layouts come from separate runs (route-8's partitions, route-12's
+top), not yet from one `make signoff` of the current flow. The own checks
+on route-12 (scan-6, targets-5, flat-7) pass scan shift and the reset
+check; the top's skew over all flops is 105.8 ps against 100, and flat
+timing across the hierarchy meets setup and misses hold by 15.0 ps at FF
+on the ports' data registers.
 
 RTL freeze: the RTL of commit `868b8c2` (unchanged since) is frozen from the
 commit that adds this paragraph. The results of route-3 and route-4 call for no
@@ -97,7 +98,7 @@ the commit that adds the route-2 record, run route-3 the flow of commit
 `2328bab`, runs signoff-2 and signoff-3 read route-3's layouts, run route-4
 the flow of commits `3d4cd71` (bank, and the miss partition read by
 signoff-5), `4e4315c` (the miss partition's last ECO stage) and `4f5f85e`
-(top), and runs signoff-4 to signoff-6 read route-4's partition layouts. Run route-5 ran the flow of `8c2d796` on the top (its trial `2100fb5`), and signoff-7, scan-2, targets-1 and flat-3 read route-5's top with route-4's partitions. Run route-6 ran the flow of `a4ede08` on the top, and signoff-8, scan-3, targets-2 and flat-4 read route-6's top with route-4's partitions and the RTL of `881b7b3`; signoff-9 read route-4's partitions with that RTL. Signoff-10 read route-6's top with the bump feed of `ae2f53c`. Run route-7 ran the miss partition's ECO stage of `65ece8b`, read by signoff-11. Run route-8 rebuilt every level from an empty build folder with the flow of `deeaaa1` (partitions) and `7dfaee6` (top), and signoff-12, scan-4, targets-3 and flat-5 read route-8's layouts with the constraints of `f0192c3`. Run route-9 ran the flow of `51c1d76` on the top. Run release-1 is the `make signoff` of `91733a2` from a clean checkout, stopped once in the top's ECO stage and resumed from it, with its top equal to route-9's. Run route-10 ran the swap and final stages of `f1dc859` on route-9's routed top, and signoff-13, scan-5, targets-4 and flat-6 read route-10's top with route-8's partitions (scan-5 with the clock-gate model of the commit that adds its record). Run route-11 ran the ECO, swap and final stages of `5f75a8e` on route-9's first route of the top, and signoff-14 read it with route-8's partitions. Run route-12 ran the ECO stage of `7ec8665` and the swap stage of `db92e69` on the same first route, and signoff-15, scan-6, targets-5 and flat-7 read it with route-8's partitions. Each names the run that made it, as listed in `runs/`.
+(top), and runs signoff-4 to signoff-6 read route-4's partition layouts. Run route-5 ran the flow of `8c2d796` on the top (its trial `2100fb5`), and signoff-7, scan-2, targets-1 and flat-3 read route-5's top with route-4's partitions. Run route-6 ran the flow of `a4ede08` on the top, and signoff-8, scan-3, targets-2 and flat-4 read route-6's top with route-4's partitions and the RTL of `881b7b3`; signoff-9 read route-4's partitions with that RTL. Signoff-10 read route-6's top with the bump feed of `ae2f53c`. Run route-7 ran the miss partition's ECO stage of `65ece8b`, read by signoff-11. Run route-8 rebuilt every level from an empty build folder with the flow of `deeaaa1` (partitions) and `7dfaee6` (top), and signoff-12, scan-4, targets-3 and flat-5 read route-8's layouts with the constraints of `f0192c3`. Run route-9 ran the flow of `51c1d76` on the top. Run release-1 is the `make signoff` of `91733a2` from a clean checkout, stopped once in the top's ECO stage and resumed from it, with its top equal to route-9's. Run route-10 ran the swap and final stages of `f1dc859` on route-9's routed top, and signoff-13, scan-5, targets-4 and flat-6 read route-10's top with route-8's partitions (scan-5 with the clock-gate model of the commit that adds its record). Run route-11 ran the ECO, swap and final stages of `5f75a8e` on route-9's first route of the top, and signoff-14 read it with route-8's partitions. Run route-12 ran the ECO stage of `7ec8665` and the swap stage of `db92e69` on the same first route, and signoff-15, signoff-16, scan-6, targets-5 and flat-7 read it with route-8's partitions. Each names the run that made it, as listed in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -114,7 +115,7 @@ signoff-5), `4e4315c` (the miss partition's last ECO stage) and `4f5f85e`
 | Ordering loop, update register to in-range bit | met at SS | -41.2 ps flat, +4.6 ps at the top alone, +71.9 ps in the partition | flat-2, place-6 |
 | Top global-route overflow | 0 | 0 | place-6 |
 | Top setup and hold at global route, after repair (SS, FF) | no negative slack | -20.0 ps setup, -2.0 ps hold, no overflow (route-8 -13.3 ps, -0.4 ps) (missed) | route-9 |
-| Routed setup and hold, `ccu` (extracted) | no negative slack | +7.6 ps setup at SS, +2.0 ps hold at FF (sign-off's own timing; signoff-14 on route-11 +5.5 ps, +2.0 ps) | signoff-15 |
+| Routed setup and hold, `ccu` (extracted) | no negative slack | +7.6 ps setup at SS, +1.9 ps hold (sign-off's own timing; signoff-14 on route-11 +5.5 ps, +2.0 ps) | signoff-16 |
 | Routed setup and hold, flat across the hierarchy | no negative slack | setup met at SS in both modes; hold -0.9 ps at SS (a bank's fill-done into the fill stage) and -15.0 ps at FF on the ports' data registers from the schedulers' inputs, -17.2 ps at FF in shift mode (missed; flat-6 on route-10 -6.4 ps setup, -15.5 ps hold) | flat-7 |
 | Utilization, banks | 52% | 53.3% | place-6 |
 | Utilization, miss partition | 54% | 54.5% | place-6 |
@@ -131,7 +132,7 @@ signoff-5), `4e4315c` (the miss partition's last ECO stage) and `4f5f85e`
 | Detailed-route violations | 0 | 0 bank, 0 miss, 0 top (sign-off's routing check) | signoff-4, signoff-11, signoff-12 |
 | Static IR drop inside a partition | 0.5% a rail | 0.34% bank, 0.33% miss | signoff-4, signoff-11 |
 | Static IR drop at the top, bumps 50 um apart | 2.0% a rail | VDD 1.41%, VSS 1.43%, each bump at the straps under its 16 um pad, on route-8's layout (2.24% and 2.45% with one point a bump, signoff-8) | signoff-12 |
-| Sign-off at every level | SIGNOFF PASS | `ccu_bank` and `ccu_miss` SIGNOFF PASS (again in release-1, same figures); top: every design check met, SIGNOFF FAIL on a stale pending row and three checks that lacked the synthesized netlist in the run's folder, record open (missed) | signoff-4, signoff-11, signoff-15 |
+| Sign-off at every level | SIGNOFF PASS | `ccu_bank`, `ccu_miss` and `ccu` SIGNOFF PASS (partitions again in release-1, same figures) | signoff-4, signoff-11, signoff-16 |
 
 The die of place-6 is 389.232 x 187.11 um; with the partitions' origins on
 the top's tracks (route-1) it is 387.936 x 188.46 um, and with the banks'
